@@ -1,0 +1,43 @@
+{
+  "top": "correlator_core",
+  "files": [
+    "rtl/correlator_pkg.sv",
+    "rtl/sync_cell.sv",
+    "rtl/reset_sync.sv",
+    "rtl/clock_gate.sv",
+    "rtl/correlator_cell.sv",
+    "rtl/correlator_strip.sv",
+    "rtl/alignment_ram.sv",
+    "rtl/station_aligner.sv",
+    "rtl/block_framer.sv",
+    "rtl/edge_feeder.sv",
+    "rtl/visibility_collector.sv",
+    "rtl/mbist_controller.sv",
+    "rtl/ring_node.sv",
+    "rtl/ring_bridge.sv",
+    "rtl/register_bank.sv",
+    "rtl/correlator_core.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "core_clk", "period_ns": 12.5, "target_ns": 12.5},
+    {"port": "ring_clk", "period_ns": 40.0, "target_ns": 40.0}
+  ],
+  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": false}],
+  "bench": {
+    "top": "correlator_core_tb",
+    "files": ["tb/sky130_sram_1kbyte_1rw1r_32x256_8.sv", "tb/correlator_core_tb.sv"],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/correlator_model.py",
+  "macros": ["sky130_sram_1kbyte_1rw1r_32x256_8", "correlator_strip"],
+  "platform": "sky130hd",
+  "flow": {"config": "flow/correlator_core/setup.tcl", "sdc": ["constraints/correlator_core/func.sdc"]},
+  "goal": {"figure": null, "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
