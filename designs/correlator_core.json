@@ -5,6 +5,7 @@
     "rtl/sync_cell.sv",
     "rtl/reset_sync.sv",
     "rtl/clock_gate.sv",
+    "rtl/accumulator_adder.sv",
     "rtl/correlator_cell.sv",
     "rtl/correlator_strip.sv",
     "rtl/alignment_ram.sv",
@@ -20,24 +21,61 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 12.5, "target_ns": 12.5},
-    {"port": "ring_clk", "period_ns": 40.0, "target_ns": 40.0}
+    {
+      "port": "core_clk",
+      "period_ns": 12.5,
+      "target_ns": 12.5
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 40.0,
+      "target_ns": 40.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "correlator_core_tb",
-    "files": ["tb/sky130_sram_1kbyte_1rw1r_32x256_8.sv", "tb/correlator_core_tb.sv"],
+    "files": [
+      "tb/sky130_sram_1kbyte_1rw1r_32x256_8.sv",
+      "tb/correlator_core_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/correlator_model.py",
-  "macros": ["sky130_sram_1kbyte_1rw1r_32x256_8", "correlator_strip"],
+  "macros": [
+    "sky130_sram_1kbyte_1rw1r_32x256_8",
+    "correlator_strip"
+  ],
   "platform": "sky130hd",
-  "flow": {"config": "flow/correlator_core/setup.tcl", "sdc": ["constraints/correlator_core/func.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/correlator_core/setup.tcl",
+    "sdc": [
+      "constraints/correlator_core/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
