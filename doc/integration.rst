@@ -1,0 +1,172 @@
+=================
+Integration notes
+=================
+
+``correlator_core`` is delivered as a hardened block, and the correlator ASIC places
+four of them, one per 80 MHz sub-band. Each core is about 2.8 x 2.0 mm with its pins
+on all four edges (links west, visibilities north, register ring east, clock, reset
+and test south). These notes list what each core needs from the chip. Port behaviour
+is specified in the interface document and the figures are derived in the plan.
+Nothing here has been built or signed off yet, so every figure is a plan figure.
+
+Clocks
+======
+
+- ``core_clk`` is 80 MHz, taken from the sample clock, and enters at the southwest
+  corner, which should face the chip's clock receiver. Its port is driven by a
+  ``sky130_fd_sc_hd__clkbuf_4`` in the core's own timing.
+- ``ring_clk`` is 25 MHz and asynchronous to ``core_clk``. The four cores' ring
+  clocks come from one source.
+- In scan shift both clocks run at 40 ns.
+- Both clocks must run whenever a reset is applied.
+
+The core's insertion is planned at about 4.5 ns at ss (the limit is 6.0 ns), and its
+``core_clk`` port registers at most 4.2 ns, within 0.3 ns of each other. The
+Liberty view gives the measured figures once the tree is built.
+
+Port timing
+===========
+
+Every input is assumed driven by a ``sky130_fd_sc_hd__buf_2`` and every output
+loaded with 20 fF. The chip's side of each port must meet these delays.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 54
+
+   * - Ports
+     - Clock
+     - Budget for the chip
+   * - ``link_*``
+     - ``core_clk``
+     - change between 0.1 ns and 5.6 ns after the edge
+   * - ``vis_ready``
+     - ``core_clk``
+     - change between 0.1 ns and 6.5 ns after the edge
+   * - ``vis_*`` outputs
+     - ``core_clk``
+     - captured by the chip with up to 6.3 ns of setup and no hold
+   * - ``ring_in_*``
+     - ``ring_clk``
+     - change between 0.1 ns and 16 ns after the edge
+   * - ``ring_out_*``
+     - ``ring_clk``
+     - captured with up to 16 ns of setup and no hold
+   * - ``scan_in``, ``scan_out``
+     - shift, 40 ns
+     - 16 ns on each side
+   * - ``mbist_start``
+     - asynchronous
+     - high and low for at least 3 ``core_clk`` cycles each
+   * - ``mbist_done``, ``mbist_fail``, ``scan_en``, ``test_mode``
+     - static
+     - no timing
+
+The ``vis_*`` outputs are timed from the ``core_clk`` edge at the core's port, so
+they hold whether or not the chip balances its tree to the core's insertion. The
+inputs are timed from the clock at the core's input registers. Hold on ``link_*``
+and ``vis_ready`` therefore needs the chip to launch them from a clock balanced to
+that arrival, or to add the difference as delay on its side.
+
+Between neighbouring cores ``ring_out_*`` drives the next core's ``ring_in_*``. The
+two budgets take 32 ns of the 40 ns period, so the wire and the ring-clock skew
+between neighbours must fit in the remaining 8 ns less 0.4 ns of uncertainty.
+
+Resets
+======
+
+``core_rst_n`` and ``ring_rst_n`` are active low and asynchronous, and each must be
+held low for at least 200 ns (5 ``ring_clk`` periods, 16 ``core_clk`` cycles) with
+both clocks running. They may be applied together or apart, to one core or to all.
+
+- A core reset alone returns every register to its reset value and stops
+  correlation, MBIST and the output. The ring keeps passing frames, and an access to
+  that core returns status 0x02 (core in reset) without being performed.
+- A ring reset alone clears the ring node and loses the frame it held. Correlation
+  and the registers are not disturbed.
+- A register access that meets either reset is performed whole or not at all.
+
+After a core reset the core is idle until CONTROL.enable is written. ``mbist_start``
+must rise again after the reset to start MBIST.
+
+Register ring
+=============
+
+The four cores sit in series on one ring, and the ring master reaches each by its
+position. The first core after the master takes frames with hop count 0, the next 1,
+and so on. Cores are identical, so the chip has nothing to strap.
+
+- A frame is 7 bytes: hop count, command {write, address[6:0]}, status (sent as
+  0x00), and 4 data bytes, least significant first.
+- The master keeps one frame in flight and leaves at least one idle cycle between
+  frames.
+- A passing frame is delayed 7 cycles by each core, and the addressed core sends it
+  on within 16 cycles after its last byte. A frame comes back within about 60
+  ``ring_clk`` cycles on a ring of four, and a master time-out of 64 cycles covers it.
+- A served frame comes back with status 0x01 or 0x02 and hop count 0xFF less the
+  number of cores after the one that served it. A frame with hop count 4 or more
+  comes back unserved, 4 lower.
+
+To set up a core the master writes BLOCK_LENGTH and STATION_DELAY[0..7], then
+CONTROL.enable = 1. Samples presented after that frame has come back with status 0x01
+belong to the run. Delay and length writes take effect only at the next enable, and
+STATUS (alignment, framing and dropped-block count) is read and cleared over the
+same ring.
+
+Data interfaces
+===============
+
+- The eight station links have no backpressure. Each station gives one sample per
+  cycle on ``link_data``, with ``link_valid`` and ``link_start``, and station 0's
+  start frames the blocks. Other stations' starts are only compared with it.
+- Visibilities leave on a 64-bit valid/ready interface with an 8-bit baseline index
+  and ``vis_last``, 136 beats per block. With ``vis_ready`` held high no block is
+  dropped, the last beat of a block leaves within 180 cycles (about 158) of the
+  block's last sample entering the array, and the core sustains 136
+  multiply-accumulates per cycle. A block of 256 samples can wait about 100 cycles
+  for ``vis_ready`` before the next one is dropped.
+
+Test
+====
+
+Scan. Each core has 20 chains of about 940 flops between ``scan_in[19:0]`` and
+``scan_out[19:0]``, with lengths within 10% of each other. Shift runs with
+``scan_en`` = 1 and ``test_mode`` = 1, both clocks at 40 ns, and takes about 38 us
+per load. With ``test_mode`` = 1 the reset pins act directly. The SRAM capture flops
+are not on the chains and are tested by MBIST. The hand-off includes the chain
+description for the test team.
+
+MBIST. Run in functional clocking with ``scan_en`` = 0 and ``test_mode`` = 0.
+
+1. Leave CONTROL.enable at 0, as it is after reset.
+2. Raise ``mbist_start`` and hold it for at least 3 ``core_clk`` cycles.
+3. Wait for ``mbist_done``, at most 4,000 ``core_clk`` cycles (about 2,570).
+4. Read ``mbist_fail``, the OR over the eight macros, or the MBIST register over the
+   ring for the fail bit of each macro.
+
+The four cores can run MBIST at the same time from one shared ``mbist_start``.
+``mbist_start`` is ignored while a core is enabled, so MBIST never disturbs
+correlation. Samples left in the SRAMs by MBIST are never used.
+
+Power
+=====
+
+The core's supply pins are met5 straps over the whole block, and the chip's grid
+connects to them. Inside the core the static drop is held to 3% (2.0% in the top,
+1.0% in the strips), so the chip's own drop to the core's pins comes on top of that.
+Each of the eight SRAM macros is taken at 8 mW.
+
+Estimates
+=========
+
+The SRAM macros come with typical-only timing and no power model of their own. The
+SRAM read-path margin, the 8 mW per macro and any SRAM figure at the slow or fast
+corner are therefore estimates, and MBIST at speed at ss rests on the same model.
+
+Hand-off
+========
+
+Each release gives the core's GDS, LEF, Liberty, netlist, SPEF and the SDC of each
+mode (``func``, ``shift``, ``mbist``), with the scan and MBIST description. The
+README of the release states whether it is signed off and which targets are still
+open.

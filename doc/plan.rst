@@ -1,0 +1,566 @@
+====================================
+Bellinghamite-XC implementation plan
+====================================
+
+Bellinghamite-XC is a 16-input cross-correlator core for one 80 MHz sub-band of the
+radio-telescope correlator ASIC, which carries four of them. It is built in sky130hd
+and runs at 80 MHz. Eight dual-polarization stations deliver one complex 2-bit
+sample per input per cycle. Each station is delayed in its own SRAM, the sixteen
+inputs feed a folded 8 x 17 grid of complex multiply-accumulate cells, and at each
+block boundary the 136 sums leave through shadow chains and a valid/ready output. The
+grid is built from four copies of one hardened partition, ``correlator_strip``, under
+the top ``correlator_core``.
+
+This note gives the function, the structure, the floorplan, the clock and power plans
+and the test plan, and derives the main sizes and margins. The ports, registers and
+the behaviour at every point where requests meet are specified in the interface
+document. Figures marked as estimates rest on synthesis guesses or on the
+typical-only SRAM model, and nothing in this note has been built yet.
+
+Function
+========
+
+Samples and products
+--------------------
+
+Each input sample is an I/Q pair of 2-bit codes {sign, magnitude}, with 00 = +1,
+01 = +3, 10 = -1 and 11 = -3. Station ``s`` carries input ``2s`` (polarization A) and
+input ``2s+1`` (polarization B). Cell (i, j), with i <= j, accumulates
+x\ :sub:`i` conj(x\ :sub:`j`). With a = x\ :sub:`i` and b = x\ :sub:`j` the real
+part is aI bI + aQ bQ and the imaginary part is aQ bI - aI bQ, each in [-18, 18].
+The 136 products of the triangle, autocorrelations included, are formed every cycle,
+so the core performs 136 complex multiply-accumulates per cycle (10.9 G per second
+at 80 MHz).
+
+Accumulator width
+-----------------
+
+The accumulator width is set once, here:
+
+.. list-table::
+   :widths: 30 70
+
+   * - ``ACC_WIDTH`` (W)
+     - 24 bits, until the first synthesis sets it within the accepted 20 to 28 bits
+
+Everything below that depends on the width is written in W. A block of N samples
+can sum to 18 N, so the longest block that cannot overflow a signed W-bit
+accumulator is floor((2\ :sup:`W-1` - 1) / 18) samples. That is 466,033 at the
+current W and 29,127 at W = 20. The register range of BLOCK_LENGTH is 256 to
+MAX_BLOCK_LENGTH = min(32,768, that bound), which is 32,768 for any W of 21 or more.
+A full-scale block of 32,768 samples sums to 589,824.
+
+Blocks
+------
+
+Blocks are framed by station 0's block start. Every block of 256 to
+MAX_BLOCK_LENGTH samples returns 136 visibilities in 136 output beats. A block that
+ends early (a disable, an early start or MBIST) still ends with a ``last`` that
+clears the accumulators, but with ``keep`` = 0, so nothing of it is output and no
+partial sum is carried into the next block. Samples outside a block are marked
+invalid, and a product is zero unless both of its stations are valid.
+
+Grid mapping
+============
+
+Folded row k (0 to 7) holds triangle row k in columns c = k+1 to 16, with j = c - 1,
+and triangle row 15-k in columns c = 0 to k, with j = 15 - c. Four streams feed the
+grid.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 16 34 32
+
+   * - Stream
+     - Carries
+     - Enters
+     - Used by
+   * - A\ :sub:`k`
+     - x\ :sub:`k`
+     - west edge of row k
+     - cells c > k
+   * - B\ :sub:`k`
+     - x\ :sub:`15-k`
+     - west edge of row k
+     - cells c <= k
+   * - D\ :sub:`c`, c = 1..16
+     - x\ :sub:`c-1`
+     - north edge of column c, flows south
+     - rows k < c
+   * - U\ :sub:`c`, c = 0..7
+     - x\ :sub:`15-c`
+     - south edge of column c, flows north
+     - rows k >= c
+
+Every cell registers each stream that passes it, one stage per hop. The entry skews
+are k for A\ :sub:`k`, 7-k for B\ :sub:`k`, c for D\ :sub:`c` and c for
+U\ :sub:`c`. Cell (k, c) then sees A\ :sub:`k` and D\ :sub:`c` after k + c stages,
+and B\ :sub:`k` and U\ :sub:`c` after 7 - k + c stages, so both operands of every
+cell carry the same sample. The wavefront spans 23 cycles, from cell (7, 0) two
+cycles after the framer to cell (7, 16) 25 cycles after it. Only columns 0 to 7
+carry B and U, and only they need to know their row, which comes from the strip's
+``strip_index`` input (tied at the top). Row streams carry data, valid, ``last``
+and ``keep``, and column streams carry data and valid.
+
+Units
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 10 66
+
+   * - Unit
+     - Copies
+     - Function
+   * - ``station_aligner`` with ``alignment_ram``
+     - 8
+     - Packs three 10-bit samples into each 32-bit word and delays the station by
+       STATION_DELAY (0 to 500) in its 256 x 32 SRAM, 768 samples of storage.
+       Port 0 writes once every three cycles and port 1 reads a trailing word once
+       every three cycles. A fill counter keeps valid and start at 0 until the run's
+       own samples arrive.
+   * - ``block_framer``
+     - 1
+     - Frames blocks on station 0's start, flags mismatched stations and bad starts,
+       counts BLOCK_LENGTH positions, tags the last and sets ``keep`` only if the
+       collector is idle.
+   * - ``edge_feeder``
+     - 1
+     - Holds the row, north-bus and south-bus skew registers. The north-bus
+       registers are spread along the bus, so the bus pipeline is part of each
+       column's skew.
+   * - ``correlator_strip``
+     - 4
+     - Two folded rows of 17 ``correlator_cell`` (34 cells), passing the row and
+       column streams on and ending two shadow chains at its east edge.
+   * - ``visibility_collector``
+     - 1
+     - Drains row chains 0 to 7, 17 beats each, adds the baseline index and
+       ``vis_last``, and drives ``vis_*`` through an output register with a skid
+       stage.
+   * - ``mbist_controller``
+     - 1
+     - Runs March C- on all eight macros at once, on both ports, with a sticky fail
+       bit per macro.
+   * - ``ring_node``, ``ring_bridge``, ``register_bank``
+     - 1 each
+     - Register ring node in ``ring_clk``, a four-phase handshake into
+       ``core_clk``, and the registers.
+   * - ``reset_sync``, ``sync_cell``, ``clock_gate``
+     - as needed
+     - Wrappers for the reset synchronizers, the two-flop synchronizers and the
+       kit's integrated clock gate.
+
+The cell multiplies, adds the product into W-bit real and imaginary accumulators in
+one cycle, clears them on every ``last`` and loads its shadow register on
+``last & keep``. The accumulator loop is the cell's critical path. A 23-bit ripple
+carry takes about 19 ns at ss, so the adder is a carry-select or carry look-ahead
+structure (the reference note on ripple-carry and carry look-ahead adders, section
+Block (group) generate and propagate for a 4-bit block, and the slides Carry Skip
+Adder (5A)). It has 12.5 - 0.4 = 12.1 ns less about 0.7 ns clock to output and
+0.3 ns setup, which is 11.1 ns, or about 10.6 ns after the 5% derate.
+
+Latency
+=======
+
+All latencies are fixed, in ``core_clk`` cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 20 35
+
+   * - Step
+     - Cycles
+     - Name
+   * - Link port to aligner output
+     - STATION_DELAY + 8
+     - ALIGN_LATENCY = 8
+   * - Aligner output to framer output (the sample enters the array)
+     - 2
+     - FRAME_LATENCY
+   * - Framer output to the strip edge, stream with skew s
+     - 2 + s
+     - FEED_LATENCY = 2
+   * - Operands at a cell to its accumulator and shadow
+     - 2
+     - CELL_LATENCY
+   * - Last sample in the array to the first read of row 0
+     - 21
+     - DRAIN_DELAY
+
+Let t be the cycle in which a block's last sample leaves the framer. Cell (k, 16)
+sees its last operands in t + 18 + k and holds the sums in its shadow in t + 20 + k,
+so row 0 is read from t + 21 and row k is complete well before its turn at
+t + 21 + 17k. With ``vis_ready`` high the 136 beats are read back to back, and the
+last is read in t + 21 + 135 = t + 156. The output register and the skid stage add
+about two cycles, so ``vis_last`` is accepted in about t + 158. That leaves 22 cycles
+against the specification's limit of 180.
+
+The collector is busy from the kept ``last`` until its 136th read, about 156 cycles,
+while the shortest block is 256 cycles. With ``vis_ready`` held high no block is
+dropped, and a block of 256 samples tolerates about 100 cycles of ``vis_ready`` low
+before the next one is dropped.
+
+Floorplan
+=========
+
+Strip
+-----
+
+The strip outline is sized from the synthesized, scan-inserted cell area at 50%
+utilization and an aspect ratio of 4:1, so its height is sqrt(area / 0.5 / 4). The
+estimate is about 200,000 um\ :sup:`2` at the current W (about 10.5 um\ :sup:`2`
+per cell for 19,000 cells) and 230,000 um\ :sup:`2` at W = 28. The first gives
+1,265 x 316 um, and the second 1,356 x 339 um. We plan the die with 1,360 x 340 um,
+which holds the widest accepted accumulator, and fix the outline from the first
+synthesis at RTL freeze. Each of the 17 columns is then 80 um wide and each row
+170 um tall.
+
+The strip routes on met1 to met4. Its pins follow the data flow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Edge
+     - Pins
+   * - west
+     - ``row_*`` (the two rows' A and B streams), ``core_clk`` at mid-height,
+       ``core_rst_n``, ``strip_index``, ``scan_en``, ``test_mode``, ``scan_in``,
+       ``scan_out``
+   * - north
+     - ``down_in_*`` and ``up_out_*``
+   * - south
+     - ``down_out_*`` and ``up_in_*``
+   * - east
+     - ``dump_data``, ``dump_shift``
+
+Each column's north pin lies at the same x as its south pin, so one strip's outputs
+sit exactly over the next strip's inputs. All four strips are placed R0 and stacked
+north to south with 30 um channels. The stack is 4 x 340 + 3 x 30 = 1,450 um tall.
+Each boundary between strips is crossed by 120 stream bits (80 going south on D, 40
+going north on U), beside nothing else, since the dump chains leave at the east edge.
+
+SRAM block
+----------
+
+The macro is 479.78 x 397.5 um. Port 0 has ``din0``, ``dout0``, ``wmask0``,
+``clk0`` and ``addr0[0]`` on the bottom face and the rest of its address and
+controls on the left. Port 1 has ``dout1``, ``clk1`` and ``addr1[0]`` on the top
+face, ``addr1[3:1]`` and ``csb1`` on the right and ``addr1[7:4]`` on the bottom, so
+every face carries pins. We keep a 60 um channel on every pinned face and never put
+such a face against the core edge.
+
+The eight macros stand in two columns of four. Counting rows from the north, rows 0
+and 2 are mirrored (MX) and rows 1 and 3 are R0. Rows 0 and 1 then face their read
+faces into one shared channel, rows 2 and 3 likewise, rows 1 and 2 share the write
+channel between them, and the outer rows turn their 74-pin port-0 face outward.
+
+- The block is 2 x 479.78 + 3 x 60 = 1,139.56 um wide, about 1,140 um, with
+  channels west of, between and east of the columns.
+- It is 4 x 397.5 + 5 x 60 = 1,890 um tall, with channels at the north end, two read
+  channels, the write channel and a channel at the south end.
+
+Station s (0 to 3 in the west column, 4 to 7 in the east column, north to south)
+uses the macro at its position. Its aligner (packing, ``dout1`` capture, unpacking,
+MBIST muxes and compare) is placed in the channels beside its own macro, so the
+952 macro signal pins never cross the block. About 20 wires per station (link in,
+aligned out and fill) and the shared MBIST control leave the block, well within its
+channels.
+
+Top
+---
+
+The top routes signals on met1 to met4 and carries power on met5.
+
+- The 20 um kept free on the west side, 1,140 um of SRAM block and 1,360 um of
+  strips make 2,520 um. The west band (framer, row skew registers, clock spine) and
+  the east band (collector, ring node, registers, MBIST controller) share another
+  280 um, so the die is 2,800 um wide.
+- The 1,890 um of SRAM block and 110 um at the south for the clock entry, which must
+  stay clear of macros, make the die 2,000 um tall. Beside the 1,450 um strip stack,
+  the north band (north bus and D skew registers) and the south band (south bus and
+  U skew registers) share 550 um.
+- The top's 9,500 cells take about 100,000 um\ :sup:`2` (estimate, at the strip's
+  cell size), about 200,000 um\ :sup:`2` placed at 50%, against about
+  1,300,000 um\ :sup:`2` in the bands and channels. The die is fixed at RTL freeze
+  from the synthesized areas.
+
+.. code-block:: text
+
+    north:  vis_* pins over the collector
+    +-------------------------------------------------------------------+
+    | SRAM 2x4 block,    | framer,   | north bus + D skew registers | col-|
+    | 60 um on every     | row skew  +------------------------------+ lec-|
+    | pinned face, each  | registers | u_strip0  rows 0-1           | tor |
+    | station's aligner  |           |--------- 30 um --------------|     |
+    | and MBIST compare  | west      | u_strip1  rows 2-3           | ring|
+    | in the channels    | clock     | u_strip2  rows 4-5           | node|
+    | beside its macro   | spine     | u_strip3  rows 6-7           | regs|
+    |                    |           +------------------------------+     |
+    |                    |           | south bus + U skew registers |     |
+    +-------------------------------------------------------------------+
+     core_clk at the SW corner, clear of macros, test pins south,
+     links west, ring east
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 58 30
+
+   * - Edge
+     - Pins
+     - Count
+   * - west
+     - ``link_*``, each station's ten pins beside its own macro
+     - 80
+   * - north
+     - ``vis_*``, over the collector
+     - 75
+   * - east
+     - ``ring_*``
+     - 20
+   * - south
+     - ``core_clk`` and ``core_rst_n`` at the west corner, then ``scan_en``,
+       ``test_mode``, ``scan_in``, ``scan_out``, ``mbist_start``, ``mbist_done``,
+       ``mbist_fail``
+     - 47
+
+The feed buses carry 40 sample streams, 160 data bits and 72 tag bits. The longest
+runs about 2 mm, to column 16 on the north bus, and is pipelined by the D skew
+registers along it.
+
+Clocking
+========
+
+Tree
+----
+
+``core_clk`` enters at the southwest corner. The top tree is a spine that runs up the
+west band beside the strip stack and on along the north band to the east band, with a
+branch into the SRAM block and a tap within about 100 um of each strip's clock pin
+(west edge, mid-height). The strips share the whole top tree except its last tap, so
+the unshared path between two strips is little more than their own trees. The far
+leaves in the east band are about 4.4 mm from the entry, about 4.3 ns at ss.
+
+We plan about 4.5 ns of insertion at ss to every flop and SRAM clock pin, against the
+specification's cap of 6.0 ns, split as about 3.0 ns of top tree to each strip's pin
+and about 1.5 ns inside the strip (estimates, set after the strip's own clock tree).
+The 0.8 ns skew cap is split as 0.3 ns for the top, 0.3 ns for the strip and 0.2 ns
+kept in reserve, and strip-to-strip skew is held to 0.1 ns. All of these are measured
+flat over every flop and SRAM clock pin.
+
+``ring_clk`` is a small tree in the east band. In scan shift both clocks run at
+40 ns, with lockup latches where a chain passes between them.
+
+Output budget
+-------------
+
+The ``vis_*`` outputs have 12.5 - 6.3 - 0.4 = 5.8 ns from the clock edge at the
+``core_clk`` port to the output pin. At about 4.5 ns of insertion, 4.73 ns with the
+5% OCV derate, only about 1.07 ns would be left at ss. The output path needs about
+1.1 ns there (about 0.7 ns clock to output of a scan flop, about 0.3 ns for the
+output buffer into 20 fF, and the wire), so it would fail.
+
+We therefore budget at most 4.2 ns of insertion at the ``vis_*`` output flops at ss
+(4.41 ns derated), which leaves 1.39 ns and about 0.3 ns of margin. The output flops
+are placed at their pins, on the early side of the allowed skew, and the tree is
+planned from them. Their branch leaves the spine first, with no balancing delay,
+and the rest of the tree is balanced to about 4.5 ns around them. The input and
+output registers of ``core_clk`` ports are kept within 0.3 ns of their own mean
+arrival. Since the ``vis_*`` flops are among the far leaves, this budget is checked
+after clock tree synthesis. If it cannot be met there, the ``vis_*`` pins move west
+along the north edge, which shortens their branch by up to 0.8 mm.
+
+Taking the output budget from the port edge holds whether or not the chip balances
+its own tree to the core's insertion. Hold on the ``link_*`` and ``vis_ready``
+inputs (0.1 ns minimum input delay) is met only if the chip launches them from a
+clock balanced to the core's input registers, as the sign-off counts port budgets
+from the mean clock arrival at the port registers.
+
+SRAM read path
+--------------
+
+The macro delivers read data after the falling edge, so the ``dout1`` and ``dout0``
+capture flops get half a cycle, 12.5 / 2 = 6.25 ns. They sit at the read pins on the
+SRAM's own clock branch, with nothing between the macro pin and D, and their clock
+is gated so that they load only in the cycle after a read. The typical Liberty gives
+0.34 to 0.48 ns from the falling edge to ``dout``, about 0.55 ns with the extra 10%
+for a typical-only view and the 5% derate. With 0.4 ns uncertainty, 0.3 ns setup
+and 0.1 ns of macro-to-flop skew this leaves about 4.9 ns. The simulation model
+reads 3 ns after the falling edge, which would still leave about 2.45 ns. Both are
+estimates, since the SRAM model is typical-only.
+
+Inter-strip hold
+----------------
+
+Stream bits between strips are flop to flop across 30 um, in both directions (D south,
+U north). Hold there is set by the clock, not by the wire. The unshared clock path
+between two strips is about 1.0 ns at ff (estimate), so 5% OCV on each side costs
+0.10 ns. With 0.1 ns of strip-to-strip skew and 0.05 ns of hold uncertainty a path
+needs about 0.25 ns, against about 0.21 ns clock to output at ff, which is -0.04 ns
+of slack before any hold delay. The strip's ``row_*``, ``down_in_*`` and
+``up_in_*`` budgets therefore have each strip add about 0.3 ns of hold delay at ff on
+those inputs, which gives about 0.26 ns of margin and keeps more than 9 ns of setup
+slack. The ``row_*`` inputs come from top flops and have the same exposure. Only flat
+timing across both levels sees these paths.
+
+Power grid
+==========
+
+In the strip, met1 follower rails feed the rows and met4 straps cross them, with the
+strip's supply pins on met4. At the top, met4 straps run outside the macros and met5
+straps run over everything, strips and SRAM block included. The macros' met4 rings
+and the strips' met4 straps are fed from the met5 straps, and the core's own supply
+pins are on met5.
+
+Static IR drop is shared out between the levels, since their drops add.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Level
+     - Limit
+     - At 1.80 V
+   * - top
+     - 2.0%
+     - 36 mV
+   * - strip
+     - 1.0%
+     - 18 mV
+   * - total
+     - 3.0%
+     - 54 mV, the specification's limit
+
+Each SRAM macro is taken at 8 mW, 4.4 mA at 1.80 V, or 35.6 mA for the block (an
+estimate, as the macro has no power model of its own). Logic power comes from the
+workload run's activity. Strap pitches are set from the first power figures so that
+each level meets its share.
+
+Scan and MBIST
+==============
+
+The core has full scan and clock gating, with ``scan_en`` as the clock gates' test
+enable. In ``shift`` mode (``scan_en`` = 1, ``test_mode`` = 1) both clocks run at
+40 ns and the reset synchronizers pass their pins straight through. Each strip has 5
+chains of about 780 flops, stitched inside the strip. The top's flops, about 3,200
+(estimate), are dealt out evenly over the 20 chains, about 160 each, so every chain
+holds about 940 flops and the lengths differ by far less than the specification's
+10%. One load takes about 940 x 40 ns = 38 us. The SRAM capture flops are left out
+of the chains, so the half-cycle read path carries no scan multiplexer. MBIST
+covers them, since every compare passes through them.
+
+One MBIST controller tests all eight SRAMs at once, on both ports, at speed in the
+``mbist`` mode. March C- is up(w0), up(r0, w1), up(r1, w0), down(r0, w1),
+down(r1, w0), up(r0), 10 operations per word. A read uses both ports at the same
+address in the same cycle, and a write uses port 0 with port 1 idle. With 256 words
+that is 2,560 cycles, and with the start synchronizer and the read-compare pipeline
+about 2,570, against the specification's 4,000. Each macro has a sticky fail bit,
+readable over the ring, and ``mbist_fail`` is their OR. ``mbist_start`` is ignored
+while CONTROL.enable is set, and ``run`` is enable and MBIST idle, so a block can
+never start on memory that the run has not filled.
+
+Sizes and margins
+=================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 30 18 18
+
+   * - Item
+     - Plan
+     - Limit
+     - Margin
+   * - MACs per cycle
+     - 136
+     - 136
+     - none
+   * - Longest block at W
+     - floor((2\ :sup:`W-1` - 1) / 18)
+     - 32,768 register
+     - see Function
+   * - Last visibility after the last sample enters
+     - about 158 cycles
+     - 180 cycles
+     - 22 cycles
+   * - MBIST
+     - about 2,570 cycles
+     - 4,000 cycles
+     - 1,430 cycles
+   * - Clock insertion
+     - about 4.5 ns, ``vis_*`` flops at most 4.2 ns
+     - 6.0 ns
+     - 1.5 ns
+   * - Clock skew
+     - 0.3 top + 0.3 strip + 0.2 reserve
+     - 0.8 ns
+     - 0.2 ns
+   * - ``vis_*`` output path at ss
+     - 5.8 - 4.41 = 1.39 ns available, about 1.1 ns used
+     - 0 ns slack
+     - about 0.3 ns
+   * - SRAM read path (estimate)
+     - 6.25 ns half cycle
+     - 0 ns slack
+     - about 4.9 ns (2.45 ns at 3 ns read)
+   * - Inter-strip hold at ff
+     - 0.3 ns added in the strip
+     - 0 ns slack
+     - about 0.26 ns
+   * - Accumulator loop
+     - carry-select or look-ahead adder
+     - 12.5 ns
+     - about 10.6 ns for logic
+   * - Strip outline
+     - 1,360 x 340 um at 50%
+     - 4:1, 50%
+     - set at first synthesis
+   * - SRAM block
+     - 1,140 x 1,890 um
+     - 60 um channels
+     - none
+   * - Die
+     - about 2,800 x 2,000 um
+     - not capped
+     - fixed at RTL freeze
+   * - Channels between strips
+     - 30 um
+     - 30 um
+     - none
+   * - Static IR drop
+     - 2.0% top, 1.0% strip
+     - 3%
+     - none
+   * - Scan chains
+     - 20 of about 940 flops
+     - within 10%
+     - about 1%
+   * - Cells
+     - strip 19,000, top 9,500, total 85,500
+     - strip 38,000, top 19,000
+     - half of each ceiling
+
+Verification
+============
+
+The specification and a Python reference model come before the RTL. The model takes
+each station's link stream (data, valid, start), the written delays and block length
+(clamped as the registers clamp them) and a run that starts at link cycle 0, and
+returns the beats (baseline, real, imaginary, last) of every complete block and the
+STATUS value, with ``vis_ready`` held high. It applies the early-start, late-start,
+mismatch and invalid-sample rules of the interface document. Directed cases in
+``tests/cases`` (unit samples, a full-scale block of MAX_BLOCK_LENGTH at -3-3j, a
+single valid station, delays 0 and 500, early and late starts, and mismatched starts
+with invalid samples) are written by ``model/run_cases.py --write``, and
+``model/run_cases.py --check`` recomputes every case, compares it with a direct sum
+taken without the framer, and fails on any difference.
+
+A testbench that enables the core before link cycle 0 sees the same blocks, provided
+the links are idle before cycle 0 and no station 0 start comes before the slowest
+station has filled. Every case keeps to that. The self-checking testbench is written
+from this note and the interface document by an engineer other than the RTL's
+author. Short scripts of the project add a scan shift simulation through every chain,
+a four-state Icarus simulation in which no control output is unknown after reset,
+flat timing across both levels, and the targets that the sign-off does not measure.
+So far only the model check has been run. Synthesis, layout and the testbench have
+not.
