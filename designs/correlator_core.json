@@ -54,7 +54,16 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload +seed=1",
+      "+test=backpressure +seed=2",
+      "+test=delays +seed=3",
+      "+test=framing +seed=4",
+      "+test=mbist +seed=5",
+      "+test=mbist_fail +seed=6 +sram_stuck_station=5 +sram_stuck_address=200 +sram_stuck_bit=31 +sram_stuck_value=1",
+      "+test=registers +seed=7",
+      "+test=reset_core +seed=8",
+      "+test=reset_ring +seed=9",
+      "+test=reset_both +seed=10"
     ]
   },
   "spec": "doc/interface.rst",

@@ -23,8 +23,91 @@ sdc = ["constraints/correlator_core/mbist.sdc"]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
 model = ["tb/sky130_sram_1kbyte_1rw1r_32x256_8.sv"]
 
+[[macro]]
+name = "correlator_strip"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched in the flow after placement"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["mbist_start"]
+reason = "outside pin with no clock, taken through the MBIST controller's sync_cell"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["core_rst_n", "ring_rst_n"]
+to = ["u_bridge.u_core_running_sync.*", "u_bridge.u_ring_running_sync.*"]
+reason = "each reset pin is also synchronized as data into the other domain, so that each bridge half sees the other reset"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "ring_rst_n"]
+modes = ["func", "mbist"]
+reason = "asserted asynchronously and released through a reset_sync in its own domain"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "test_mode passes each reset pin straight to its registers so that the tester controls it, and the tester holds it released while shifting"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bridge.req", "u_bridge.ack"]
+reason = "four-phase request and acknowledge levels, each through a sync_cell in the receiving clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bridge.held_write", "u_bridge.held_address", "u_bridge.held_write_data", "u_bridge.held_read_data"]
+reason = "held stable across the handshake, and loaded only on the synchronized request or acknowledge"
+
+[timing]
+
+# Test pins in the functional modes, and functional ports in shift, at the same budgets
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func", "mbist"]
+input_ns = [0.1, 5.0]
+
+[[timing.port]]
+name = ["mbist_done", "mbist_fail", "scan_out*"]
+modes = ["func", "mbist"]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = ["mbist_done", "mbist_fail"]
+modes = ["shift"]
+output_ns = [0.0, 16.0]
+
+[[timing.port]]
+name = ["link_*"]
+modes = ["shift"]
+input_ns = [0.1, 5.6]
+
+[[timing.port]]
+name = ["vis_ready"]
+modes = ["shift"]
+input_ns = [0.1, 6.5]
+
+[[timing.port]]
+name = ["vis_*"]
+modes = ["shift"]
+output_ns = [0.0, 6.3]
+
+[[timing.port]]
+name = ["ring_in_*"]
+modes = ["shift"]
+input_ns = [0.1, 16.0]
+
+[[timing.port]]
+name = ["ring_out_*"]
+modes = ["shift"]
+output_ns = [0.0, 16.0]
+
+[[timing.macro_pin]]
+name = ["*u_sram/addr0*", "*u_sram/addr1*", "*u_sram/wmask0*"]
+reason = "the SRAM view limits these pins to 0.04 ns of slew, which no cell meets; they are held to the design's 1.5 ns and the SRAM timing is an estimate"

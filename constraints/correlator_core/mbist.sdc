@@ -1,0 +1,12 @@
+# CLOCKS
+create_clock -name core_clk -period 12.5 [get_ports core_clk]
+create_clock -name ring_clk -period 40.0 [get_ports ring_clk]
+
+# TEST CONTROLS
+# At-speed MBIST runs with the functional configuration: scan muxes and
+# clock-gate test enables are off, and each reset goes through its reset_sync.
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+
+source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] bridge.tcl]

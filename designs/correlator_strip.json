@@ -1,0 +1,46 @@
+{
+  "top": "correlator_strip",
+  "files": [
+    "rtl/correlator_pkg.sv",
+    "rtl/clock_gate.sv",
+    "rtl/accumulator_adder.sv",
+    "rtl/correlator_cell.sv",
+    "rtl/correlator_strip.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "core_clk", "period_ns": 12.5, "target_ns": 12.5}
+  ],
+  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "bench": {
+    "top": "correlator_core_tb",
+    "files": [
+      "rtl/sync_cell.sv",
+      "rtl/reset_sync.sv",
+      "rtl/alignment_ram.sv",
+      "rtl/station_aligner.sv",
+      "rtl/block_framer.sv",
+      "rtl/edge_feeder.sv",
+      "rtl/visibility_collector.sv",
+      "rtl/mbist_controller.sv",
+      "rtl/ring_node.sv",
+      "rtl/ring_bridge.sv",
+      "rtl/register_bank.sv",
+      "rtl/correlator_core.sv",
+      "tb/sky130_sram_1kbyte_1rw1r_32x256_8.sv",
+      "tb/correlator_core_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "instance": "dut.u_strip0",
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/correlator_model.py",
+  "macros": [],
+  "platform": "sky130hd",
+  "flow": {"config": "flow/correlator_strip/setup.tcl", "sdc": ["constraints/correlator_strip/func.sdc"]},
+  "goal": {"figure": null, "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

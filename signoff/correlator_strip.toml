@@ -1,0 +1,67 @@
+include = "signoff/correlator_strip.limits.toml"
+design = "designs/correlator_strip.json"
+
+[files]
+synth = "build/correlator_strip/1_synth.v"
+odb = "build/correlator_strip/3_place.odb"
+gds = "build/correlator_strip/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/correlator_strip/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/correlator_strip/shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched in the flow after placement"
+
+# Port budgets derived from the top floorplan, until they are written from the placed top
+[timing]
+
+[[timing.port]]
+name = ["row_*", "down_in_*", "up_in_*"]
+input_ns = [-0.25, 1.0]
+
+[[timing.port]]
+name = ["down_out_*", "up_out_*"]
+output_ns = [0.0, 1.5]
+
+[[timing.port]]
+name = ["dump_data"]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["dump_shift"]
+input_ns = [0.1, 2.0]
+
+[[timing.port]]
+name = ["core_rst_n"]
+input_ns = [0.1, 3.0]
+
+[[timing.port]]
+name = ["strip_index"]
+input_ns = [0.1, 1.0]
+
+[[timing.port]]
+name = ["scan_in"]
+modes = ["shift"]
+input_ns = [0.1, 20.0]
+
+[[timing.port]]
+name = ["scan_out"]
+output_pct = [0.0, 50.0]
+
+[[timing.port]]
+name = ["core_clk"]
+driver = "sky130_fd_sc_hd__clkbuf_4"
+load_ff = 20
+
+[[timing.port]]
+name = ["*"]
+driver = "sky130_fd_sc_hd__buf_2"
+load_ff = 20
