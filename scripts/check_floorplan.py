@@ -1,0 +1,386 @@
+import argparse
+import os
+import re
+import sys
+
+import odb
+
+# ARGUMENTS
+# openroad -python passes on everything after the script name, "--" included
+arguments = sys.argv[1:]
+if arguments[:1] == ["--"]:
+    arguments = arguments[1:]
+parser = argparse.ArgumentParser(prog="check_floorplan.py")
+parser.add_argument("--block", required=True, choices=["correlator_strip", "correlator_core"])
+parser.add_argument("--odb", required=True)
+parser.add_argument("--floorplan-odb", help="default: 2_floorplan.odb beside --odb")
+parser.add_argument("--setup", help="default: flow/BLOCK/setup.tcl")
+options = parser.parse_args(arguments)
+setup_path = options.setup or f"flow/{options.block}/setup.tcl"
+floorplan_path = options.floorplan_odb or os.path.join(os.path.dirname(options.odb), "2_floorplan.odb")
+
+# TARGETS
+STRIP_UTILIZATION = 0.50
+UTILIZATION_TOLERANCE = 0.03
+STRIP_ASPECT = 4.0           # width over height
+ASPECT_TOLERANCE = 0.05
+COLUMN_PAIRS = 120           # D 64 data and 16 valid, U 32 data and 8 valid
+SRAM_COUNT = 8
+SRAM_KEEP_OUT = 60.0         # um
+CHANNEL_LIMIT = 30.0         # um, the specification's limit between strips
+CLOCK_CORNER_REACH = 100.0   # um from the west corner
+FIXED = ("FIRM", "LOCKED")
+CHAIN_COUNT = {"correlator_strip": 5, "correlator_core": 20}
+FLOP = re.compile(r"__s?e?df")
+SCAN_FLOP = re.compile(r"__se?df")
+NOT_LOGIC = re.compile(r"__(tapvpwrvgnd|fill|decap)_")
+TAP = re.compile(r"__tapvpwrvgnd_")
+
+# The dout1 capture flops take the read word straight from the macro pins half
+# a cycle after the falling edge, so they stay plain flops with no scan mux.
+SCAN_EXCEPTIONS = {
+    "correlator_strip": [],
+    "correlator_core": [(r"u_aligner\.dout1_word\[\d+\]", "SRAM read capture")],
+}
+
+failures = 0
+
+
+def run_check(name, function):
+    global failures
+    try:
+        faults, figure = function()
+    except Exception as error:
+        faults, figure = [f"could not run: {error}"], ""
+    failures += bool(faults)
+    print(f"{'FAIL' if faults else 'PASS'} {name}: {figure}" + ("; " if figure and faults else "") + ", ".join(faults[:6]))
+
+
+# SETTINGS
+def read_settings(path):
+    values = {}
+    with open(path) as handle:
+        for line in handle:
+            match = re.match(r"\s*set\s+(\w+)\s+(\{[^}]*\}|[^\s{\[#]+)", line)
+            if match:
+                values[match.group(1)] = match.group(2).strip("{}").split()
+    return values
+
+
+def setting(name):
+    if name not in settings:
+        raise KeyError(f"{setup_path} sets no {name}")
+    return settings[name]
+
+
+# DATABASE
+def load(path):
+    if not os.path.isfile(path):
+        raise FileNotFoundError(f"{path} is missing")
+
+    # A file that is no database aborts read_db past any Python handler
+    with open(path, "rb") as handle:
+        if handle.read(8) != b"EHTABDAN":
+            raise RuntimeError(f"{path} is no OpenDB database")
+    database = odb.read_db(odb.dbDatabase.create(), path)
+    if database is None or database.getChip() is None:
+        raise RuntimeError(f"{path} does not load")
+    return database.getChip().getBlock()
+
+
+def plain_name(instance):
+    return instance.getName().replace("\\", "")
+
+
+def microns(value):
+    return value / block.getDbUnitsPerMicron()
+
+
+def routing_level(layer_name):
+    layer = block.getTech().findLayer(layer_name)
+    if layer is None or layer.getRoutingLevel() == 0:
+        raise ValueError(f"{layer_name} is no routing layer")
+    return layer.getRoutingLevel()
+
+
+def is_supply(term):
+    return term.getSigType() in ("POWER", "GROUND")
+
+
+def pin_boxes(bterm):
+    return [box for pin in bterm.getBPins() for box in pin.getBoxes()]
+
+
+def edge_of(box, outline):
+    edges = [(box.xMin() <= outline.xMin(), "west"), (box.xMax() >= outline.xMax(), "east"),
+             (box.yMax() >= outline.yMax(), "north"), (box.yMin() <= outline.yMin(), "south")]
+    return next((edge for touches, edge in edges if touches), "inside")
+
+
+def nearest_face(box, outline):
+    x = (box.xMin() + box.xMax()) / 2
+    y = (box.yMin() + box.yMax()) / 2
+    distances = {"west": x - outline.xMin(), "east": outline.xMax() - x,
+                 "south": y - outline.yMin(), "north": outline.yMax() - y}
+    return min(distances, key=distances.get)
+
+
+def macros():
+    return [instance for instance in block.getInsts() if instance.getMaster().isBlock()]
+
+
+def instances_of(master_name):
+    return [instance for instance in block.getInsts() if instance.getMaster().getName() == master_name]
+
+
+# BOTH LEVELS
+def check_pin_sides(rules):
+    counted, wrong = 0, []
+    for bterm in block.getBTerms():
+        expected = next((side for pattern, side in rules if re.match(pattern, bterm.getName())), None)
+        if expected is None or is_supply(bterm):
+            continue
+        counted += 1
+        boxes = pin_boxes(bterm)
+        side = edge_of(boxes[0], block.getDieArea()) if boxes else "unplaced"
+        if side != expected:
+            wrong.append(f"{bterm.getName()} on {side}, not {expected}")
+    if counted == 0:
+        raise ValueError("no port matches the rules")
+    return wrong, f"{counted - len(wrong)} of {counted} pins on their edge"
+
+
+def check_signal_layers():
+    lowest, highest = routing_level("met1"), routing_level("met4")
+    faults = []
+    if [routing_level(layer) for layer in setting("signal_layers")] != [lowest, highest]:
+        faults.append(f"signal_layers {'-'.join(setting('signal_layers'))}")
+    if max(routing_level(layer) for layer in setting("clock_layers")) > highest:
+        faults.append(f"clock_layers {'-'.join(setting('clock_layers'))}")
+    if block.getMaxRoutingLayer() > highest:
+        faults.append(f"routing layer limit {block.getMaxRoutingLayer()}")
+
+    # pins
+    shapes = [(bterm.getName(), box.getTechLayer()) for bterm in block.getBTerms() if not is_supply(bterm)
+              for box in pin_boxes(bterm)]
+    faults += [f"pin {name} on {layer.getName()}" for name, layer in shapes if layer.getRoutingLevel() > highest]
+
+    # wires
+    routed = 0
+    for net in block.getNets():
+        if is_supply(net) or net.getWire() is None:
+            continue
+        routed += 1
+        decoder = odb.dbWireDecoder()
+        decoder.begin(net.getWire())
+        while decoder.next() != odb.dbWireDecoder.END_DECODE:
+            layer = decoder.getLayer()
+            if layer is not None and layer.getRoutingLevel() > highest:
+                faults.append(f"net {net.getName()} on {layer.getName()}")
+                break
+    return faults, (f"signal_layers {'-'.join(setting('signal_layers'))}, clock_layers {'-'.join(setting('clock_layers'))}, "
+                    f"{len(shapes)} pin shapes and {routed} routed nets within met1 to met4")
+
+
+def check_supply_pins(supply_layer):
+    shapes = [(bterm.getName(), box.getTechLayer().getName()) for bterm in block.getBTerms() if is_supply(bterm)
+              for box in pin_boxes(bterm)]
+    faults = [f"supply_pin_layer {setting('supply_pin_layer')[0]}"] if setting("supply_pin_layer") != [supply_layer] else []
+    faults += [f"{name} on {layer}" for name, layer in shapes if layer != supply_layer]
+    faults += ["no supply pin"] if not shapes else []
+    return faults, f"{len(shapes)} supply pin shapes, on {' '.join(sorted({layer for _, layer in shapes}))}"
+
+
+def check_scan():
+    exceptions = SCAN_EXCEPTIONS[options.block]
+    flops = [(plain_name(instance), bool(SCAN_FLOP.search(instance.getMaster().getName())))
+             for instance in block.getInsts() if FLOP.search(instance.getMaster().getName())]
+    listed = {name for name, _ in flops if any(re.search(pattern, name) for pattern, _ in exceptions)}
+    plain = [name for name, scan in flops if not scan and name not in listed]
+    scanned = [name for name, scan in flops if scan and name in listed]
+    chains = setting("scan_chain_count")[0]
+    dft = block.getDft()
+    stitched = len(dft.getScanChains()) if dft is not None and dft.isScanInserted() else None
+    faults = [f"{len(plain)} flops without scan, first {plain[0]}"] if plain else []
+    faults += [f"{len(scanned)} listed exceptions are scan flops, first {scanned[0]}"] if scanned else []
+    faults += ["the listed exceptions match no flop"] if exceptions and not listed else []
+    faults += [f"scan_chain_count {chains}"] if chains != str(CHAIN_COUNT[options.block]) else []
+    faults += [f"{stitched} chains stitched"] if stitched not in (None, CHAIN_COUNT[options.block]) else []
+    reasons = ", ".join(reason for _, reason in exceptions) or "none listed"
+    return faults, (f"{len(flops)} flops, {sum(scan for _, scan in flops)} scan, {len(listed)} excepted ({reasons}), "
+                    f"scan_chain_count {chains}, " + ("not stitched yet" if stitched is None else f"{stitched} chains stitched"))
+
+
+def check_taps():
+    taps = {}
+    for instance in block.getInsts():
+        if TAP.search(instance.getMaster().getName()):
+            box = instance.getBBox()
+            taps.setdefault(box.yMin(), []).append(box.xMin())
+    rows = [row.getBBox() for row in block.getRows()]
+    bare = [row for row in rows if not any(row.xMin() <= x < row.xMax() for x in taps.get(row.yMin(), []))]
+    faults = [f"{len(bare)} rows without a tap"] if bare or not rows else []
+    return faults, f"{sum(map(len, taps.values()))} taps, {len(rows) - len(bare)} of {len(rows)} rows tapped"
+
+
+# STRIP
+def utilization(of_block):
+    area = sum(instance.getMaster().getWidth() * instance.getMaster().getHeight() for instance in of_block.getInsts()
+               if not NOT_LOGIC.search(instance.getMaster().getName()))
+    core = of_block.getCoreArea()
+    return area / (core.dx() * core.dy()), area / of_block.getDbUnitsPerMicron() ** 2
+
+
+def check_strip_utilization():
+    fraction, area = utilization(load(floorplan_path))
+    target = float(setting("core_utilization")[0])
+    faults = [f"core_utilization {target:.2f}"] if target != STRIP_UTILIZATION else []
+    faults += [f"{100 * fraction:.1f}% is off target"] if abs(fraction - STRIP_UTILIZATION) > UTILIZATION_TOLERANCE else []
+    return faults, f"{100 * fraction:.1f}% at floorplan ({area:,.0f} um2 of cells), core_utilization {target:.2f}, target 50 +/- 3"
+
+
+def check_strip_aspect():
+    core = block.getCoreArea()
+    ratio = core.dx() / core.dy()
+    faults = [f"{ratio:.3f}:1 is off target"] if abs(ratio / STRIP_ASPECT - 1) > ASPECT_TOLERANCE else []
+    return faults, f"core {microns(core.dx()):.2f} x {microns(core.dy()):.2f} um, {ratio:.3f}:1, target 4:1 +/- 5%"
+
+
+def check_column_pins():
+    centre = {}
+    for bterm in block.getBTerms():
+        boxes = pin_boxes(bterm)
+        if boxes and re.match(r"(down|up)_(in|out)_", bterm.getName()):
+            centre[bterm.getName()] = (boxes[0].xMin() + boxes[0].xMax()) / 2
+    pairs = [(name, re.sub(r"^down_in_", "down_out_", re.sub(r"^up_out_", "up_in_", name)))
+             for name in centre if name.startswith(("down_in_", "up_out_"))]
+    faults = [f"{south} unplaced" for _, south in pairs if south not in centre]
+    offsets = [abs(centre[north] - centre[south]) for north, south in pairs if south in centre]
+    worst = microns(max(offsets, default=0))
+    faults += [f"{len(pairs)} pairs, not {COLUMN_PAIRS}"] if len(pairs) != COLUMN_PAIRS else []
+    faults += [f"offset {worst:.3f} um"] if worst > 0 else []
+    return faults, f"{len(offsets)} north-south pairs, largest x offset {worst:.3f} um"
+
+
+# CORE
+def sram_rows():
+    rows = {}
+    for sram in instances_of(setting("sram_master")[0]):
+        rows.setdefault(sram.getBBox().yMin(), []).append(sram)
+    return [rows[y] for y in sorted(rows, reverse=True)]
+
+
+def check_sram_placement():
+    rows = sram_rows()
+    srams = [sram for row in rows for sram in row]
+    columns = {sram.getBBox().xMin() for sram in srams}
+    faults = [f"{plain_name(sram)} not fixed" for sram in srams if sram.getPlacementStatus() not in FIXED]
+    if len(srams) != SRAM_COUNT or len(columns) != 2 or [len(row) for row in rows] != [2] * 4:
+        faults.append(f"{len(srams)} macros in {len(rows)} rows and {len(columns)} columns")
+
+    # read port faces, row 0 north
+    orientations, read_faces = [], []
+    for row in rows:
+        orientations.append("/".join(sorted({sram.getOrient() for sram in row})))
+        read_faces.append("/".join(sorted({nearest_face(iterm.getBBox(), sram.getBBox()) for sram in row
+                                           for iterm in sram.getITerms() if iterm.getMTerm().getName().startswith("dout1")})))
+    if orientations != ["MX", "R0", "MX", "R0"] or read_faces != ["south", "north", "south", "north"]:
+        faults.append("the read faces of rows 0-1 and 2-3 do not face each other")
+    return faults, f"{len(srams)} macros, rows from north {' '.join(orientations)}, read faces {' '.join(read_faces)}"
+
+
+def face_gap(box, face, other):
+    if face in ("north", "south"):
+        beside = other.xMin() < box.xMax() and box.xMin() < other.xMax()
+    else:
+        beside = other.yMin() < box.yMax() and box.yMin() < other.yMax()
+    ahead = {"north": other.yMin() - box.yMax(), "south": box.yMin() - other.yMax(),
+             "east": other.xMin() - box.xMax(), "west": box.xMin() - other.xMax()}[face]
+    return ahead if beside and ahead >= 0 else None
+
+
+def check_keep_outs():
+    core = block.getCoreArea()
+    others = macros()
+    worst = (float("inf"), "no SRAM")
+    for sram in instances_of(setting("sram_master")[0]):
+        box = sram.getBBox()
+        edge = {"north": core.yMax() - box.yMax(), "south": box.yMin() - core.yMin(),
+                "east": core.xMax() - box.xMax(), "west": box.xMin() - core.xMin()}
+        for face in {nearest_face(iterm.getBBox(), box) for iterm in sram.getITerms() if not is_supply(iterm)}:
+            gaps = [face_gap(box, face, other.getBBox()) for other in others if other.getId() != sram.getId()]
+            gap = microns(min([gap for gap in gaps if gap is not None] + [edge[face]]))
+            worst = min(worst, (gap, f"{plain_name(sram)} {face}"))
+    channel = float(setting("sram_channel")[0])
+    faults = [f"sram_channel {channel:g}"] if channel < SRAM_KEEP_OUT else []
+    faults += [f"{worst[0]:.2f} um at {worst[1]}"] if worst[0] < SRAM_KEEP_OUT else []
+    return faults, f"smallest clearance of a pinned SRAM face {worst[0]:.2f} um ({worst[1]}), limit {SRAM_KEEP_OUT:g}"
+
+
+def check_clock_corner():
+    core, die = block.getCoreArea(), block.getDieArea()
+    nearest = min((microns(max(macro.getBBox().xMin() - core.xMin(), macro.getBBox().yMin() - core.yMin())),
+                   plain_name(macro)) for macro in macros())
+    faults = [f"{nearest[1]} within {SRAM_KEEP_OUT:g} um of the corner"] if nearest[0] < SRAM_KEEP_OUT else []
+    for name in ("core_clk", "core_rst_n"):
+        bterm = block.findBTerm(name)
+        boxes = pin_boxes(bterm) if bterm else []
+        if not boxes or edge_of(boxes[0], die) != "south" or microns(boxes[0].xMax() - die.xMin()) > CLOCK_CORNER_REACH:
+            faults.append(f"{name} not on the south edge within {CLOCK_CORNER_REACH:g} um of the west corner")
+    return faults, f"nearest macro {nearest[0]:.2f} um from the southwest core corner ({nearest[1]})"
+
+
+def check_strip_stack():
+    strips = sorted(instances_of(setting("strip_master")[0]), key=lambda strip: -strip.getBBox().yMin())
+    faults = [f"{plain_name(strip)} {strip.getOrient()}" for strip in strips if strip.getOrient() != "R0"]
+    faults += [f"{plain_name(strip)} not fixed" for strip in strips if strip.getPlacementStatus() not in FIXED]
+    if [plain_name(strip) for strip in strips] != [f"u_strip{index}" for index in range(4)]:
+        faults.append(f"order from north {' '.join(plain_name(strip) for strip in strips)}")
+    if len({strip.getBBox().xMin() for strip in strips}) != 1:
+        faults.append("not stacked on one x")
+    channels = [microns(upper.getBBox().yMin() - lower.getBBox().yMax()) for upper, lower in zip(strips, strips[1:])]
+
+    # The floorplan rounds the strip pitch down to whole rows
+    lowest = float(setting("strip_channel")[0]) - microns(block.getRows()[0].getSite().getHeight())
+    faults += [f"channel {channel:.2f} um" for channel in channels if not lowest <= channel <= CHANNEL_LIMIT]
+    return faults, f"{len(strips)} strips, channels {' '.join(f'{channel:.2f}' for channel in channels)} um, allowed {lowest:.2f} to {CHANNEL_LIMIT:g}"
+
+
+# RUN
+print(f"{options.block}: {options.odb}, settings {setup_path}")
+try:
+    settings = read_settings(setup_path)
+    block = load(options.odb)
+except Exception as error:
+    print(f"FAIL inputs: {error}")
+    sys.exit(1)
+placed = os.path.basename(options.odb) != "2_floorplan.odb"
+print(f"stage: {os.path.basename(options.odb)}" + ("" if placed else ", not placed yet"))
+
+if options.block == "correlator_strip":
+    run_check("floorplan_utilization", check_strip_utilization)
+    if placed:
+        fraction, area = utilization(block)
+        print(f"INFO placed_utilization: {100 * fraction:.1f}% ({area:,.0f} um2 of cells)")
+    run_check("core_aspect_ratio", check_strip_aspect)
+    run_check("pin_sides", lambda: check_pin_sides([
+        (r"row_", "west"), (r"dump_", "east"), (r"(down_in|up_out)_", "north"),
+        (r"(down_out|up_in)_", "south"), (r"core_clk$", "west")]))
+    run_check("column_pins", check_column_pins)
+    run_check("signal_layers", check_signal_layers)
+    run_check("supply_pins", lambda: check_supply_pins("met4"))
+else:
+    run_check("sram_placement", check_sram_placement)
+    run_check("sram_keep_outs", check_keep_outs)
+    run_check("clock_corner", check_clock_corner)
+    run_check("strip_stack", check_strip_stack)
+    run_check("pin_sides", lambda: check_pin_sides([
+        (r"link_", "west"), (r"vis_", "north"), (r"ring_", "east"),
+        (r"(scan_|test_mode$|mbist_|core_clk$|core_rst_n$)", "south")]))
+    run_check("signal_layers", check_signal_layers)
+    run_check("supply_pins", lambda: check_supply_pins("met5"))
+run_check("scan", check_scan)
+run_check("taps", check_taps)
+
+print(f"FLOORPLAN CHECK {'FAIL' if failures else 'PASS'} ({failures} failed)")
+sys.exit(1 if failures else 0)
