@@ -2,7 +2,7 @@
 package correlator_pkg;
 
   // ACCUMULATOR
-  localparam int ACC_WIDTH = 24;
+  localparam int ACC_WIDTH = 28;
   localparam int PRODUCT_LIMIT = 18;
   localparam int WIDTH_BOUND = ((1 << (ACC_WIDTH - 1)) - 1) / PRODUCT_LIMIT;
 

@@ -1,0 +1,98 @@
+set design_top correlator_core
+
+# SOURCES
+set rtl_files {
+  rtl/correlator_pkg.sv
+  rtl/sync_cell.sv
+  rtl/reset_sync.sv
+  rtl/clock_gate.sv
+  rtl/alignment_ram.sv
+  rtl/station_aligner.sv
+  rtl/block_framer.sv
+  rtl/edge_feeder.sv
+  rtl/visibility_collector.sv
+  rtl/mbist_controller.sv
+  rtl/ring_node.sv
+  rtl/ring_bridge.sv
+  rtl/register_bank.sv
+  rtl/correlator_core.sv
+}
+set kept_modules {}
+set black_box_modules {}
+
+# MACROS
+# The SRAM views are run-time copies: the Liberty without the 0.04 ns slew limit
+# on address and mask pins that no cell can meet, and the LEF with a gate area
+# on every input so that antenna repair protects the macro pins. The strip is
+# read as its abstract and its slow-corner timing view, in synthesis too.
+set sram_master sky130_sram_1kbyte_1rw1r_32x256_8
+set strip_master correlator_strip
+set sram_views build/correlator_core/sram
+set strip_views build/strip_views
+set macro_liberty_files [list \
+  $sram_views/${sram_master}_TT_1p8V_25C.lib \
+  $strip_views/${strip_master}__ss_100C_1v60.lib]
+set macro_lef_files [list \
+  $sram_views/$sram_master.lef \
+  $strip_views/$strip_master.lef]
+
+# SYNTHESIS
+set logic_delay_target_ns 6.0
+
+# CONSTRAINTS
+set timing_modes {func shift mbist}
+set placement_mode func
+set clock_port core_clk
+
+# FLOORPLAN
+# The outline is drawn from the macros in the floorplan script. The
+# utilization and aspect ratio size only the first, provisional outline.
+set core_utilization 0.60
+set core_aspect_ratio 0.70
+set core_margin_sites 20
+set core_margin_rows 4
+set sram_channel 60.0
+set macro_halo 5.0
+set sram_top_offset 0.8
+set strip_channel 30.0
+set west_band_width 180.0
+set east_band_width 120.0
+set band_gap 10.0
+set signal_layers {met1 met4}
+set clock_layers {met3 met4}
+set vertical_pin_layer met2
+set horizontal_pin_layer met3
+
+# POWER GRID
+set strap_layer met4
+set strap_width 1.6
+set strap_pitch 27.6
+set top_strap_layer met5
+set top_strap_width 1.6
+set top_strap_pitch 27.2
+set supply_pin_layer met5
+
+# SCAN
+set scan_chain_count 20
+set scan_enable_port scan_en
+set test_control_ports {scan_en test_mode}
+set scan_in_ports {scan_in[%s]}
+set scan_out_ports {scan_out[%s]}
+
+# PLACEMENT
+set placement_density 0.60
+
+# PLACEMENT REPORT
+set placement_groups [dict create]
+for {set station 0} {$station < 8} {incr station} {
+  dict set placement_groups "station $station" "^g_station\\\[$station\\\]\\."
+}
+dict set placement_groups "north bus" {^u_feeder\.g_north}
+dict set placement_groups "south bus" {^u_feeder\.g_south}
+dict set placement_groups "row skew" {^u_feeder\.g_row}
+dict set placement_groups framer {^u_framer\.}
+dict set placement_groups mbist {^u_mbist\.}
+dict set placement_groups collector {^u_collector\.}
+dict set placement_groups "ring node" {^u_ring_node\.}
+dict set placement_groups bridge {^u_bridge\.}
+dict set placement_groups registers {^u_registers\.}

@@ -1,0 +1,83 @@
+source flow/lib/common.tcl
+
+set view $::env(VIEW)
+set view_source $::env(VIEW_SOURCE)
+set views_dir $::env(VIEWS_DIR)
+file mkdir $views_dir
+regexp {^(\d+)_} [file tail $view_source] -> source_stage
+
+# ABSTRACT
+# The block routes its signals on every layer up to its top routing layer, so
+# the abstract blocks those layers over the whole outline at every stage. A
+# view taken before routing then promises the parent no more room than the
+# routed block will leave.
+if {$view eq "lef"} {
+  read_db $build_dir/$view_source
+  set block_db [ord::get_db_block]
+  set die [$block_db getDieArea]
+  set technology [ord::get_db_tech]
+  set top_level [[$technology findLayer [lindex $signal_layers end]] getRoutingLevel]
+  foreach layer [$technology getLayers] {
+    if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] <= $top_level} {
+      odb::dbObstruction_create $block_db $layer [$die xMin] [$die yMin] [$die xMax] [$die yMax]
+    }
+  }
+  write_abstract_lef -bloat_occupied_layers $views_dir/$block.lef
+  exit
+}
+
+# TIMING VIEW
+# One corner is loaded per session. With several corners in one session the
+# fast view takes the slow corner's clock-to-output and hides hold failures
+# at the parent.
+set corner_liberty [dict create slow $slow_liberty typical $typical_liberty fast $fast_liberty]
+set corner_rules [dict create \
+  slow $extraction_rules_max \
+  typical $kit_root/libs.tech/openlane/rules.openrcx.sky130A.nom.calibre \
+  fast $extraction_rules_min]
+set liberty [dict get $corner_liberty $view]
+regexp {__(\w+)\.lib$} $liberty -> corner_name
+
+read_liberty $liberty
+read_db $build_dir/$view_source
+
+# The parent adds its own driving cell, uncertainty and derates. Kept in the
+# view, the driving cell would be counted into every arc from the clock port,
+# and the uncertainty and derates would be counted twice.
+rename set_driving_cell sdc_set_driving_cell
+proc set_driving_cell {args} {}
+read_mode_constraints $placement_mode
+rename set_driving_cell {}
+rename sdc_set_driving_cell set_driving_cell
+unset_clock_uncertainty [all_clocks]
+unset_timing_derate
+
+# PARASITICS
+if {$source_stage >= 5} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file [dict get $corner_rules $view]
+} else {
+  set_kit_parasitics
+  estimate_parasitics -placement
+}
+if {$source_stage >= 4} {
+  set_propagated_clock [all_clocks]
+}
+
+set view_file $views_dir/${block}__$corner_name.lib
+write_timing_model -library_name ${block}__$corner_name -cell_name $block $view_file
+
+# Supply pins belong to the abstract. The timing model lists them as plain
+# inputs, so they are taken out of the view.
+set handle [open $view_file]
+set text [read $handle]
+close $handle
+foreach port [[ord::get_db_block] getBTerms] {
+  if {[$port getSigType] in {POWER GROUND}} {
+    regsub -all "\n\\s*pin\\(\"[$port getName]\"\\) \\{\[^{}\]*\\}" $text "" text
+  }
+}
+set handle [open $view_file w]
+puts -nonewline $handle $text
+close $handle
+utl::info FLW 60 "wrote the $corner_name view of $block from $view_source"
