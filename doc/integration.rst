@@ -3,11 +3,12 @@ Integration notes
 =================
 
 ``correlator_core`` is delivered as a hardened block, and the correlator ASIC places
-four of them, one per 80 MHz sub-band. Each core is about 2.8 x 2.0 mm with its pins
+four of them, one per 80 MHz sub-band. Each core is about 2.8 x 1.9 mm with its pins
 on all four edges (links west, visibilities north, register ring east, clock, reset
 and test south). These notes list what each core needs from the chip. Port behaviour
 is specified in the interface document and the figures are derived in the plan.
-Nothing here has been built or signed off yet, so every figure is a plan figure.
+The core is not signed off yet. Figures are plan figures unless they name a run
+record in ``runs/``.
 
 Clocks
 ======
@@ -20,9 +21,10 @@ Clocks
 - In scan shift both clocks run at 40 ns.
 - Both clocks must run whenever a reset is applied.
 
-The core's insertion is planned at about 4.5 ns at ss (the limit is 6.0 ns), and its
-``core_clk`` port registers at most 4.2 ns, within 0.3 ns of each other. The
-Liberty view gives the measured figures once the tree is built.
+The core's insertion is planned at about 4.5 ns at ss (the limit is 6.0 ns), and at
+most 4.2 ns at the ``vis_*`` output flops. The registers of each ``core_clk`` port
+are kept within 0.3 ns of their own mean arrival. The Liberty view gives the
+measured figures once the tree is built.
 
 Port timing
 ===========
@@ -53,20 +55,28 @@ loaded with 20 fF. The chip's side of each port must meet these delays.
      - ``ring_clk``
      - captured with up to 16 ns of setup and no hold
    * - ``scan_in``, ``scan_out``
-     - shift, 40 ns
-     - 16 ns on each side
+     - ``core_clk``
+     - 40% of the period on each side, 16 ns in shift at 40 ns
+   * - ``mbist_done``, ``mbist_fail``
+     - ``core_clk``
+     - captured with up to 40% of the period of setup (5.0 ns at 80 MHz), static
+       once MBIST is done
    * - ``mbist_start``
      - asynchronous
-     - high and low for at least 3 ``core_clk`` cycles each
-   * - ``mbist_done``, ``mbist_fail``, ``scan_en``, ``test_mode``
+     - high and low for at least 2 ``core_clk`` cycles each
+   * - ``core_rst_n``, ``ring_rst_n``
+     - asynchronous
+     - low for at least 200 ns
+   * - ``scan_en``, ``test_mode``
      - static
-     - no timing
+     - constant in each mode
 
-The ``vis_*`` outputs are timed from the ``core_clk`` edge at the core's port, so
-they hold whether or not the chip balances its tree to the core's insertion. The
-inputs are timed from the clock at the core's input registers. Hold on ``link_*``
-and ``vis_ready`` therefore needs the chip to launch them from a clock balanced to
-that arrival, or to add the difference as delay on its side.
+Every budget counts from the mean clock arrival at the core's registers, so the
+chip should balance its clock tree to the core's insertion. The ``vis_*`` outputs
+are also held to their budget counted from the ``core_clk`` port, so they work
+without that balance. Hold on ``link_*`` and ``vis_ready`` needs the chip to launch
+them from a clock balanced to the core's input registers, or to add the difference
+as delay on its side.
 
 Between neighbouring cores ``ring_out_*`` drives the next core's ``ring_in_*``. The
 two budgets take 32 ns of the 40 ns period, so the wire and the ring-clock skew
@@ -87,7 +97,10 @@ both clocks running. They may be applied together or apart, to one core or to al
 - A register access that meets either reset is performed whole or not at all.
 
 After a core reset the core is idle until CONTROL.enable is written. ``mbist_start``
-must rise again after the reset to start MBIST.
+must be low for at least 5 ``core_clk`` cycles after ``core_rst_n`` rises, and then
+rise, to start MBIST. After a ring reset the master sends the first byte of a frame no
+earlier than the third ``ring_clk`` edge after ``ring_rst_n`` rises. The exact rules
+are in the interface document.
 
 Register ring
 =============
@@ -129,22 +142,27 @@ Data interfaces
 Test
 ====
 
-Scan. Each core has 20 chains of about 940 flops between ``scan_in[19:0]`` and
-``scan_out[19:0]``, with lengths within 10% of each other. Shift runs with
-``scan_en`` = 1 and ``test_mode`` = 1, both clocks at 40 ns, and takes about 38 us
-per load. With ``test_mode`` = 1 the reset pins act directly. The SRAM capture flops
-are not on the chains and are tested by MBIST. The hand-off includes the chain
-description for the test team.
+Scan. Each core has 20 chains of about 1,000 flops (estimate) between
+``scan_in[19:0]`` and ``scan_out[19:0]``, with lengths within 10% of each other.
+Shift runs with ``scan_en`` = 1 and ``test_mode`` = 1, both clocks at 40 ns in
+phase, and takes about 40 us per load. With ``test_mode`` = 1 the reset pins act
+on the registers directly, so the tester releases them away from the clock edges.
+The SRAM port-1 read capture flops are not on the chains and are tested by MBIST.
+After scan, both resets must be applied with ``test_mode`` = 0 before functional
+use or MBIST, since every register holds shifted data. The hand-off includes the
+chain description for the test team.
 
 MBIST. Run in functional clocking with ``scan_en`` = 0 and ``test_mode`` = 0.
 
 1. Leave CONTROL.enable at 0, as it is after reset.
-2. Raise ``mbist_start`` and hold it for at least 3 ``core_clk`` cycles.
+2. With ``mbist_start`` low for at least 5 ``core_clk`` cycles since ``core_rst_n``
+   rose, and at least 2 since it last fell, raise it and hold it for at least 2
+   cycles.
 3. Wait for ``mbist_done``, at most 4,000 ``core_clk`` cycles (about 2,570).
 4. Read ``mbist_fail``, the OR over the eight macros, or the MBIST register over the
    ring for the fail bit of each macro.
 
-The four cores can run MBIST at the same time from one shared ``mbist_start``.
+The four cores can run MBIST at the same time from one common ``mbist_start``.
 ``mbist_start`` is ignored while a core is enabled, so MBIST never disturbs
 correlation. Samples left in the SRAMs by MBIST are never used.
 

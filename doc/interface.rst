@@ -35,11 +35,11 @@ Clocks and modes
      - 0
    * - ``shift``
      - 40 ns
-     - 40 ns
+     - 40 ns, in phase with ``core_clk``
      - 1
      - 1
 
-The two clocks are asynchronous. Both must run whenever a reset is applied. In
+In ``func`` and ``mbist`` the two clocks are asynchronous. Both must run whenever a reset is applied. In
 ``shift`` mode the reset synchronizers pass their pins straight through and every
 clock gate is open.
 
@@ -48,9 +48,9 @@ Ports of correlator_core
 
 Every input is driven by a ``sky130_fd_sc_hd__buf_2`` and every output drives 20 fF.
 The clock ports are driven by a ``sky130_fd_sc_hd__clkbuf_4``. Input delays are given
-as maximum and minimum against the port's clock, and output delays as the external
-setup and hold times. The minimum input delay is 0.1 ns and the minimum output delay
-is 0.0 ns throughout.
+as the maximum against the port's clock, and output delays as the external setup
+time. Every budget counts from the mean clock arrival at the core's registers. The
+minimum input delay is 0.1 ns and the minimum output delay 0.0 ns throughout.
 
 .. list-table::
    :header-rows: 1
@@ -73,7 +73,7 @@ is 0.0 ns throughout.
      - in
      - async
      - south, west corner
-     - active low, at least 200 ns (Resets)
+     - active low, asynchronous, at least 200 ns (Resets)
    * - ``link_data``
      - 64
      - in
@@ -134,7 +134,7 @@ is 0.0 ns throughout.
      - in
      - async
      - east
-     - active low, at least 200 ns (Resets)
+     - active low, asynchronous, at least 200 ns (Resets)
    * - ``ring_in_data``
      - 8
      - in
@@ -176,36 +176,43 @@ is 0.0 ns throughout.
      - in
      - ``core_clk``
      - south
-     - ``shift`` only, input 16 ns (40% of 40 ns)
+     - used in ``shift``, input 40% of the ``core_clk`` period in every mode
+       (16 ns in ``shift``, 5.0 ns otherwise)
    * - ``scan_out``
      - 20
      - out
      - ``core_clk``
      - south
-     - ``shift`` only, output 16 ns
+     - used in ``shift``, output 40% of the period (16 ns in ``shift``, 5.0 ns
+       otherwise)
    * - ``mbist_start``
      - 1
      - in
      - async
      - south
-     - synchronized inside, high and low for at least 3 ``core_clk`` cycles each
+     - synchronized inside, high and low for at least 2 ``core_clk`` cycles each
+       (MBIST)
    * - ``mbist_done``
      - 1
      - out
-     - static
+     - ``core_clk``
      - south
-     - static once MBIST is done
+     - output 40% of the period (5.0 ns in ``func`` and ``mbist``), static once
+       MBIST is done
    * - ``mbist_fail``
      - 1
      - out
-     - static
+     - ``core_clk``
      - south
-     - static once MBIST is done, 0 while MBIST runs
+     - as ``mbist_done``, and 0 while MBIST runs
 
-The ``link_*``, ``vis_*`` and ``ring_*`` budgets apply in ``func`` and ``mbist``.
-The ``vis_*`` output budget leaves 12.5 - 6.3 - 0.4 = 5.8 ns from the ``core_clk``
-edge at the port to the pin, which is why the plan holds clock insertion at the
-``vis_*`` output flops to 4.2 ns at ss.
+The ``link_*``, ``vis_*`` and ``ring_*`` budgets apply in ``func`` and ``mbist``,
+and the test pin budgets in every mode. The reset pins and ``mbist_start`` have no
+clock outside. Their wire delay to the first flops is bounded to one ``core_clk``
+period, and they have no hold or removal check, since their synchronizers retime
+them (or, with ``test_mode`` = 1, the tester releases the resets away from the clock
+edges). The plan also holds the ``vis_*`` outputs to their budget counted from the
+``core_clk`` port.
 
 Samples and blocks
 ==================
@@ -284,7 +291,7 @@ the last beat is baseline 107, (8, 15).
 
 ``vis_data[31:0]`` is the real part and ``vis_data[63:32]`` the imaginary part of
 the sum over the block of x\ :sub:`i` conj(x\ :sub:`j`), each sign-extended from W
-bits. The real part of one product is aI bI + aQ bQ and the imaginary part
+bits. Every product is even, so bits 0 and 32 are always 0. The real part of one product is aI bI + aQ bQ and the imaginary part
 aQ bI - aI bQ, with a = x\ :sub:`i` and b = x\ :sub:`j`. ``vis_last`` is 1 on
 beat 136 only.
 
@@ -347,11 +354,14 @@ Each core holds one node, which receives a whole frame before it sends anything.
   core is in reset the node performs nothing, and sends the frame on with hop count
   0xFF, status 0x02 and the data unchanged. The addressed frame starts within 16
   ``ring_clk`` cycles after its last byte arrived.
-- A frame with fewer than seven bytes is dropped. One with more than seven is not
-  performed. If it was addressed to the node it is dropped, and if it was passing,
-  the copy already started is cut to a one-byte frame, which the next node drops.
-- A frame that starts while the node is still receiving, accessing or sending an
-  earlier frame is dropped whole. The ring master keeps one frame in flight.
+- A frame with fewer than seven bytes is dropped, and a passing one is never sent
+  on. One with more than seven is not performed. If it was addressed to the node it
+  is dropped. If it was passing, its copy has already started, and the node ends it
+  after one byte, the lowered hop count, when it sees the eighth byte. The next node
+  drops that one-byte frame.
+- A frame that starts while the node is still checking, accessing or sending an
+  earlier frame is dropped whole, also when the node becomes free during it. The
+  ring master keeps one frame in flight.
 - ``ring_out_frame`` is 0 and ``ring_out_data`` is 0x00 outside frames.
 
 Nodes are addressed by position. The first core after the ring master is reached
@@ -414,8 +424,8 @@ ignore writes.
      - 
      - 
 
-MAX_BLOCK_LENGTH is min(32,768, floor((2\ :sup:`W-1` - 1) / 18)), which is 32,768
-for any W of 21 or more and 29,127 at W = 20. A read returns the clamped value that
+MAX_BLOCK_LENGTH is min(32,768, floor((2\ :sup:`W-1` - 1) / 18)), which the plan's
+accumulator width table evaluates. A read returns the clamped value that
 was written, which is the value the next run will use. Alignment and framing bits are
 sticky. STATUS counts blocks dropped because the collector was busy. The MBIST
 register and the ``mbist_*`` pins are described under MBIST.
@@ -439,17 +449,29 @@ through a ``sync_cell`` in this half's clock, for assertion as well as release.
 Strobe, address and data at the register bank change only on ``core_clk`` edges, so a
 reset in either domain leaves an access performed whole or not at all. The ring
 half sees the core in reset through that ``sync_cell``, and then aborts a transfer
-in flight and answers with status 0x02.
+in flight and answers with status 0x02. The core half sees the ring in reset through
+its own ``sync_cell``, and then returns to idle and drops its acknowledge without
+starting an access.
 
 MBIST
 =====
 
-MBIST starts on a rising edge of ``mbist_start``, seen after the core reset has
-ended, while CONTROL.enable is 0 and MBIST is idle. Any other edge is ignored, and a
-pin already high when the core reset ends does not start it. It runs March C- on all
-eight macros at once: up(w0), up(r0, w1), up(r1, w0), down(r0, w1), down(r1, w0),
-up(r0). A read reads port 0 and port 1 of each macro at the same address in the same
-cycle and compares both words, and a write uses port 0 with port 1 idle.
+MBIST starts on a rising edge of ``mbist_start`` seen after the core reset has
+ended, while CONTROL.enable is 0 and MBIST is idle. The pin passes a two-flop
+synchronizer that resets to 1 and an edge detector, so it must be sampled low at
+E3 of ``core_clk`` (see Resets) or later and then sampled high. A level is sampled
+clear of the flop's setup and hold window, whatever its phase, if it lasts more
+than one ``core_clk`` cycle, so each level must last at least 2 cycles (25 ns).
+After a core reset, E3 comes at most 3 cycles after ``core_rst_n`` rises, so the pin
+must stay low for at least 5 ``core_clk`` cycles after that rise before it first
+rises. A pin already high when the core reset ends does not start MBIST. An edge
+seen while enable is 1 or MBIST is busy is ignored and used up, so it does not
+start MBIST later.
+
+MBIST runs March C- on all eight macros at once: up(w0), up(r0, w1), up(r1, w0),
+down(r0, w1), down(r1, w0), up(r0). A read reads port 0 and port 1 of each macro at
+the same address in the same cycle and compares both words, and a write uses port 0
+with port 1 idle.
 
 - Starting clears the fail bits and done, and sets busy.
 - A mismatch in any compare sets that macro's fail bit, which stays set until the
@@ -469,13 +491,23 @@ Resets
 ``core_rst_n`` and ``ring_rst_n`` are active low. Each asserts asynchronously and is
 released through a two-flop synchronizer in its own domain. Each must be held low for
 at least 200 ns, which is 5 ``ring_clk`` periods and 16 ``core_clk`` cycles, with
-both clocks running. That clears every synchronizer, including the ones that carry
-each reset into the other domain, and lets a handshake in flight settle.
+both clocks running, and the two may be applied alone or together. The longest need
+is that of a core reset against a request standing in the bridge. The ring half
+takes up to three ``ring_clk`` periods (120 ns) to see the core reset and drop the
+request, and it must do so before the core half, two ``core_clk`` cycles after the
+release, can sample the request again. 200 ns covers this with margin, and it also
+covers the two-flop synchronizers that carry each reset into the other domain.
 
 Release. Let E1 and E2 be the first two rising edges of a domain's clock after its
-reset pin rises. The domain's logic leaves reset at E2, and an input sampled at the
-next edge, E3, is the first that is taken. When the pin rises within a setup or hold
-window of an edge, all of this can move by one cycle.
+reset pin rises, counting only edges that meet the flops' recovery time. The
+domain's logic leaves reset at E2, and an input sampled at the next edge, E3, is the
+first that is taken. An edge within the recovery window may or may not count as E1.
+
+With ``test_mode`` = 1 the pins act on the registers directly, without the
+synchronizers, so the tester releases them away from every clock edge. After scan
+shift every register holds shifted data, so both resets must be applied, with
+``test_mode`` = 0 and at their minimum lengths, before functional use or MBIST. The
+core reset in particular clears ``run``, MBIST and the core half of the bridge.
 
 .. list-table::
    :header-rows: 1
@@ -505,9 +537,10 @@ addressed to a node whose core is in reset are not performed.
 
 Accesses in the first cycle after a release behave as follows.
 
-- After a ring reset, a frame whose first byte is sampled at E3 of ``ring_clk`` is
-  received and handled normally. A frame already running at E2 is seen without its
-  first bytes and dropped.
+- After a ring reset, the first byte of a frame may come no earlier than E3 of
+  ``ring_clk``. A frame whose first byte is sampled at E3 or later is received and
+  handled normally. A frame already running at E2 is seen without its first bytes
+  and dropped.
 - After a core reset, the ring half sees the core out of reset from the second
   ``ring_clk`` edge after ``core_rst_n`` rises, by which time the core's own logic
   has left reset. An addressed frame whose last byte is sampled at that edge or
@@ -526,9 +559,11 @@ Where requests meet
      - Outcome
    * - The two ports of a station's SRAM in functional mode
      - Port 0 writes a word once every three cycles and port 1 reads a trailing word
-       once every three cycles. In a cycle where both act, the read word trails the
-       written word by 1 to 170 words, so the two ports never present the same
-       address at one clock edge. A word is overwritten only 256 words later, long after its read.
+       once every three cycles. The two act in one cycle only for a delay d with
+       d + 1 a multiple of 3, and then the read word trails the written word by
+       (d + 1) / 3 words, 1 to 167, so the two ports never present the same address
+       at one clock edge. A word is overwritten only 256 words later, long after its
+       read.
    * - The two ports in MBIST
      - A read presents the same address on both ports in one cycle, and both read.
        A write uses port 0 with port 1 idle, so a read never meets a write. The
@@ -537,16 +572,23 @@ Where requests meet
      - The load wins. By construction they never coincide, since a block is kept
        (``keep`` = 1) only when the collector is idle and no chain is shifting.
    * - A ring access against a core reset
-     - An access performed before the reset is asserted returns 0x01, and the reset
-       then clears the register. An access in flight when the reset asserts either
-       completes (0x01) or is not performed (0x02), and is never half performed.
-       The status byte says which. Accesses while the ring half sees the core in
-       reset return 0x02.
+     - An access is never half performed. A write answered 0x01 was performed, and
+       a reset asserted after it clears the register again. A write answered 0x02
+       leaves the register at its reset value once the reset ends, whether or not
+       the bank took it just before the reset. Accesses while the ring half sees the
+       core in reset return 0x02, and nothing is performed after the release that
+       was sent before it.
    * - A ring access against a ring reset
-     - The frame is lost. The register access is either performed whole or not at
-       all, so the register holds its old or its new value.
+     - The frame is lost unless its reply has already left. The register access
+       is either performed whole or not at all, so the register holds its old or
+       its new value, and a write whose reply returns with 0x01 was performed.
    * - ``mbist_start`` against traffic
-     - ``mbist_start`` is ignored while CONTROL.enable is 1 or MBIST is busy.
+     - ``mbist_start`` is ignored while CONTROL.enable is 1 or MBIST is busy, so
+       MBIST never interrupts a run, and the MBIST register and pins keep the
+       previous result.
+   * - MBIST against a core reset
+     - MBIST stops, done and the fail bits clear, and a new rising edge of
+       ``mbist_start`` is needed after the release.
    * - CONTROL.enable written during MBIST
      - The write is stored at once, and ``run`` rises only when MBIST ends. Delay-line
        pointers and fill counters restart when ``run`` rises, and blocks open only
@@ -581,91 +623,112 @@ Ports of correlator_strip
 =========================
 
 The strip has ``core_clk`` only and the modes ``func`` and ``shift``. Row r of strip
-n (r = 0 north, r = 1 south) is folded row 2n + r. Budgets are against ``core_clk``
-at the strip's own registers, in ``func``, and they are met easily in ``shift``. A
-minimum input delay of -0.3 ns makes the strip add about 0.3 ns of hold delay at ff
-on that input, which covers the clock skew between neighbouring strips.
+n (r = 0 north, r = 1 south) is folded row 2n + r. Budgets count from the mean
+``core_clk`` arrival at the strip's own registers and hold in both modes, except
+where the table names a mode. Input drivers and output loads are those of the core's
+ports. A negative minimum input delay makes the strip add hold delay on that input,
+which covers the clock offset between neighbouring strips. The plan derives these
+budgets.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 7 7 10 52
+   :widths: 26 9 7 8 22 28
 
    * - Port
      - Width
      - Dir
      - Edge
-     - Use and budget (max, min)
+     - Budget max, min (ns)
+     - Use
    * - ``core_clk``
      - 1
      - in
      - west
+     - 
      - at mid-height, tapped from the top's spine within 100 um
    * - ``core_rst_n``
      - 1
      - in
      - west
-     - from the top's synchronizer, input 6.0 ns, 0.1 ns
+     - input 3.0, 0.1
+     - from the top's reset synchronizer
    * - ``strip_index``
      - 2
      - in
      - west
-     - tied 0 to 3 at the top, static
+     - input 1.0, 0.1
+     - tied 0 to 3 at the top
    * - ``scan_en``, ``test_mode``
      - 1 each
      - in
      - west
-     - static in each mode
-   * - ``scan_in``, ``scan_out``
-     - 5 each
-     - in, out
+     - 
+     - constant in each mode
+   * - ``scan_in``
+     - 5
+     - in
      - west
-     - ``shift`` only, input 16 ns, output 16 ns
+     - ``shift``: input 20.0, 0.1
+     - chain inputs, not used in ``func``
+   * - ``scan_out``
+     - 5
+     - out
+     - west
+     - output half the period, 0.0 (6.25 in ``func``, 20.0 in ``shift``)
+     - chain outputs, continued through the top's flops
    * - ``row_a_data``, ``row_b_data``
      - 8 each
      - in
      - west
-     - row r at [4r+3:4r], input 6.0 ns, -0.3 ns
+     - input 1.0, -0.25
+     - row r at [4r+3:4r]
    * - ``row_a_valid``, ``row_a_last``, ``row_a_keep``, ``row_b_valid``,
        ``row_b_last``, ``row_b_keep``
      - 2 each
      - in
      - west
-     - row r at bit r, input 6.0 ns, -0.3 ns
+     - input 1.0, -0.25
+     - row r at bit r
    * - ``down_in_data``, ``down_in_valid``
      - 64, 16
      - in
      - north
-     - column c = 1..16 at index c-1, input 6.0 ns, -0.3 ns
+     - input 1.0, -0.25
+     - column c = 1..16 at index c-1
    * - ``down_out_data``, ``down_out_valid``
      - 64, 16
      - out
      - south
-     - registered in row 1, output 6.0 ns, 0.0 ns
+     - output 1.5, 0.0
+     - registered in row 1
    * - ``up_in_data``, ``up_in_valid``
      - 32, 8
      - in
      - south
-     - column c = 0..7 at index c, input 6.0 ns, -0.3 ns
+     - input 1.0, -0.25
+     - column c = 0..7 at index c
    * - ``up_out_data``, ``up_out_valid``
      - 32, 8
      - out
      - north
-     - registered in row 0, output 6.0 ns, 0.0 ns
+     - output 1.5, 0.0
+     - registered in row 0
    * - ``dump_shift``
      - 2
      - in
      - east
-     - row r at bit r, from the collector's register, input 4.0 ns, 0.1 ns. It fans
-       out to all 17 shadow registers of the row.
+     - input 2.0, 0.1
+     - row r at bit r, from the collector's register, fans out to the row's 17
+       shadow registers
    * - ``dump_data``
      - 4W
      - out
      - east
-     - row r at [r 2W +: 2W] as {imaginary, real}, cell 16's shadow, output 6.0 ns,
-       0.0 ns
+     - output 4.0, 0.0
+     - row r at [r 2W +: 2W] as {imaginary, real}, cell 16's shadow, bit 0 of
+       each half 0
 
 Each column's north and south pins lie at the same x, so one strip's
 ``down_out_*`` sit over the next strip's ``down_in_*`` and its ``up_in_*`` under
-that strip's ``up_out_*``. A stream crossing a boundary is one flop-to-flop hop. With
-6.0 ns outside and 6.1 ns inside, each path keeps more than 9 ns of setup slack at
-ss.
+that strip's ``up_out_*``. A stream crossing a boundary is one flop-to-flop hop,
+with 1.5 ns outside the sending strip and 1.0 ns outside the receiving one.

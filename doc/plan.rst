@@ -15,7 +15,8 @@ This note gives the function, the structure, the floorplan, the clock and power 
 and the test plan, and derives the main sizes and margins. The ports, registers and
 the behaviour at every point where requests meet are specified in the interface
 document. Figures marked as estimates rest on synthesis guesses or on the
-typical-only SRAM model, and nothing in this note has been built yet.
+typical-only SRAM model. A figure taken from a run names the record in ``runs/``
+that holds it.
 
 Function
 ========
@@ -35,20 +36,47 @@ at 80 MHz).
 Accumulator width
 -----------------
 
-The accumulator width is set once, here:
+The accumulator width is set once, here. Everything else in the documents that
+depends on it is written in W or derived in the table below.
 
 .. list-table::
    :widths: 30 70
 
    * - ``ACC_WIDTH`` (W)
-     - 24 bits, until the first synthesis sets it within the accepted 20 to 28 bits
+     - 28 bits, the accepted width whose first-synthesis cell count comes nearest
+       the specification's 85,500 cells (see Sizing)
 
-Everything below that depends on the width is written in W. A block of N samples
-can sum to 18 N, so the longest block that cannot overflow a signed W-bit
-accumulator is floor((2\ :sup:`W-1` - 1) / 18) samples. That is 466,033 at the
-current W and 29,127 at W = 20. The register range of BLOCK_LENGTH is 256 to
-MAX_BLOCK_LENGTH = min(32,768, that bound), which is 32,768 for any W of 21 or more.
-A full-scale block of 32,768 samples sums to 589,824.
+A block of N samples can sum to 18 N, so the longest block that cannot overflow a
+signed W-bit accumulator is floor((2\ :sup:`W-1` - 1) / 18) samples. Every product
+is even, so bit 0 of every sum is 0. The cell therefore keeps each accumulator and
+each half of its shadow register as W - 1 bits and puts bit 0 back as 0 at the
+chain output.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Quantity
+     - Rule
+     - At W = 28
+   * - Longest block without overflow
+     - floor((2\ :sup:`W-1` - 1) / 18)
+     - 7,456,540 samples
+   * - MAX_BLOCK_LENGTH, the top of the BLOCK_LENGTH range
+     - min(32,768, that bound)
+     - 32,768, the cap
+   * - Full-scale sum of the longest block
+     - 18 x MAX_BLOCK_LENGTH
+     - 589,824, 21 bits signed
+   * - Accumulator and shadow bits per cell
+     - 2 (W - 1)
+     - 54
+   * - ``dump_data`` per row {imaginary, real}
+     - 2 W
+     - 56 bits, 112 per strip
+   * - ``vis_data`` sign extension per half
+     - 32 - W copies of bit W - 1
+     - bits [31:28] and [63:60]
 
 Blocks
 ------
@@ -118,7 +146,8 @@ Units
        STATION_DELAY (0 to 500) in its 256 x 32 SRAM, 768 samples of storage.
        Port 0 writes once every three cycles and port 1 reads a trailing word once
        every three cycles. A fill counter keeps valid and start at 0 until the run's
-       own samples arrive.
+       own samples arrive. It also holds the port-0 read capture flops and the
+       compare that MBIST uses.
    * - ``block_framer``
      - 1
      - Frames blocks on station 0's start, flags mismatched stations and bad starts,
@@ -140,25 +169,29 @@ Units
        stage.
    * - ``mbist_controller``
      - 1
-     - Runs March C- on all eight macros at once, on both ports, with a sticky fail
-       bit per macro.
+     - Sequences March C- on all eight macros at once, on both ports, and keeps a
+       sticky fail bit per macro from the aligners' compares.
    * - ``ring_node``, ``ring_bridge``, ``register_bank``
      - 1 each
-     - Register ring node in ``ring_clk``, a four-phase handshake into
-       ``core_clk``, and the registers.
+     - Register ring node in ``ring_clk``, addressed by hop count, a four-phase
+       handshake into ``core_clk``, and the registers.
    * - ``reset_sync``, ``sync_cell``, ``clock_gate``
      - as needed
      - Wrappers for the reset synchronizers, the two-flop synchronizers and the
        kit's integrated clock gate.
 
-The cell multiplies, adds the product into W-bit real and imaginary accumulators in
+The cell multiplies, adds the product into its real and imaginary accumulators in
 one cycle, clears them on every ``last`` and loads its shadow register on
-``last & keep``. The accumulator loop is the cell's critical path. A 23-bit ripple
-carry takes about 19 ns at ss, so the adder is a carry-select or carry look-ahead
-structure (the reference note on ripple-carry and carry look-ahead adders, section
-Block (group) generate and propagate for a 4-bit block, and the slides Carry Skip
-Adder (5A)). It has 12.5 - 0.4 = 12.1 ns less about 0.7 ns clock to output and
-0.3 ns setup, which is 11.1 ns, or about 10.6 ns after the 5% derate.
+``last & keep``. A load wins over a chain shift in the same cycle. The accumulator
+loop is the cell's critical path. A ripple carry over the 27 stored bits would take
+more than 20 ns at ss (estimate), so the adder is a carry-select structure (the
+reference note on ripple-carry and carry look-ahead adders, section Block (group)
+generate and propagate for a 4-bit block). The low five bits, as wide as the
+halved product, ripple. The high bits can only stay, rise by one or fall by one, so
+both changes are formed with 4-bit block look-ahead beside the low add, and the low
+carry and the product sign pick one. The loop has 12.5 - 0.4 = 12.1 ns less about
+0.7 ns clock to output and 0.3 ns setup, which is 11.1 ns, or about 10.6 ns after
+the 5% derate.
 
 Latency
 =======
@@ -208,13 +241,11 @@ Strip
 -----
 
 The strip outline is sized from the synthesized, scan-inserted cell area at 50%
-utilization and an aspect ratio of 4:1, so its height is sqrt(area / 0.5 / 4). The
-estimate is about 200,000 um\ :sup:`2` at the current W (about 10.5 um\ :sup:`2`
-per cell for 19,000 cells) and 230,000 um\ :sup:`2` at W = 28. The first gives
-1,265 x 316 um, and the second 1,356 x 339 um. We plan the die with 1,360 x 340 um,
-which holds the widest accepted accumulator, and fix the outline from the first
-synthesis at RTL freeze. Each of the 17 columns is then 80 um wide and each row
-170 um tall.
+utilization and an aspect ratio of 4:1, so its height is sqrt(area / 0.5 / 4). At
+W = 28 the area is estimated at about 230,000 um\ :sup:`2`, which gives about
+1,360 x 340 um. The floorplan script draws the outline from the synthesized area,
+and the outline is fixed at RTL freeze. Each of the 17 columns is then about 80 um
+wide and each row about 170 um tall.
 
 The strip routes on met1 to met4. Its pins follow the data flow.
 
@@ -253,7 +284,7 @@ such a face against the core edge.
 
 The eight macros stand in two columns of four. Counting rows from the north, rows 0
 and 2 are mirrored (MX) and rows 1 and 3 are R0. Rows 0 and 1 then face their read
-faces into one shared channel, rows 2 and 3 likewise, rows 1 and 2 share the write
+faces into one common channel, rows 2 and 3 likewise, rows 1 and 2 share the write
 channel between them, and the outer rows turn their 74-pin port-0 face outward.
 
 - The block is 2 x 479.78 + 3 x 60 = 1,139.56 um wide, about 1,140 um, with
@@ -261,11 +292,11 @@ channel between them, and the outer rows turn their 74-pin port-0 face outward.
 - It is 4 x 397.5 + 5 x 60 = 1,890 um tall, with channels at the north end, two read
   channels, the write channel and a channel at the south end.
 
-Station s (0 to 3 in the west column, 4 to 7 in the east column, north to south)
-uses the macro at its position. Its aligner (packing, ``dout1`` capture, unpacking,
+Station s uses the macro in row s / 2, counted from the north, and in the west
+column for even s and the east column for odd s. Its aligner (packing, ``dout1`` capture, unpacking,
 MBIST muxes and compare) is placed in the channels beside its own macro, so the
 952 macro signal pins never cross the block. About 20 wires per station (link in,
-aligned out and fill) and the shared MBIST control leave the block, well within its
+aligned out and fill) and the common MBIST control leave the block, well within its
 channels.
 
 Top
@@ -273,35 +304,41 @@ Top
 
 The top routes signals on met1 to met4 and carries power on met5.
 
-- The 20 um kept free on the west side, 1,140 um of SRAM block and 1,360 um of
-  strips make 2,520 um. The west band (framer, row skew registers, clock spine) and
-  the east band (collector, ring node, registers, MBIST controller) share another
-  280 um, so the die is 2,800 um wide.
-- The 1,890 um of SRAM block and 110 um at the south for the clock entry, which must
-  stay clear of macros, make the die 2,000 um tall. Beside the 1,450 um strip stack,
-  the north band (north bus and D skew registers) and the south band (south bus and
-  U skew registers) share 550 um.
-- The top's 9,500 cells take about 100,000 um\ :sup:`2` (estimate, at the strip's
-  cell size), about 200,000 um\ :sup:`2` placed at 50%, against about
-  1,300,000 um\ :sup:`2` in the bands and channels. The die is fixed at RTL freeze
-  from the synthesized areas.
+- The SRAM block, 1,140 um with its west channel, the west band of 180 um
+  (framer, feed stage, row skew registers, MBIST controller and the clock spine),
+  about 1,360 um of strips and the east band of 120 um (collector) make about
+  2,800 um.
+- The SRAM block sets the height, about 1,890 um, since the floorplan script snaps
+  each macro row to the routing grid. The strip stack of 1,450 um is centred on it,
+  and the north band (north bus and D skew registers) and the south band (south bus
+  and U skew registers) share the rest. The north band runs on over the east band
+  to the east edge, and its east end holds the ring node, the bridge and the
+  register bank beside the ring pins. The register bank's wires to the framer and
+  the aligners then cross the stack in the north band rather than in a channel
+  between strips.
+- ``core_clk`` and ``core_rst_n`` enter on the south edge inside the SRAM block's
+  west channel, so no macro lies within 60 um of the clock pin.
+- The top's logic is a small fraction of the area of the bands and channels
+  (estimate). The die is fixed at RTL freeze from the synthesized areas, and
+  ``runs/core_place.rst`` gives the drawn outline.
 
 .. code-block:: text
 
     north:  vis_* pins over the collector
     +-------------------------------------------------------------------+
-    | SRAM 2x4 block,    | framer,   | north bus + D skew registers | col-|
-    | 60 um on every     | row skew  +------------------------------+ lec-|
-    | pinned face, each  | registers | u_strip0  rows 0-1           | tor |
-    | station's aligner  |           |--------- 30 um --------------|     |
-    | and MBIST compare  | west      | u_strip1  rows 2-3           | ring|
-    | in the channels    | clock     | u_strip2  rows 4-5           | node|
-    | beside its macro   | spine     | u_strip3  rows 6-7           | regs|
-    |                    |           +------------------------------+     |
-    |                    |           | south bus + U skew registers |     |
+    | SRAM 2x4 block,    | framer,   | north bus + D skew registers  ring|
+    | 60 um on every     | feed,     |                 node, bridge, regs|
+    | pinned face, each  | row skew  +------------------------------+    |
+    | station's aligner  | registers,| u_strip0  rows 0-1           | col|
+    | and MBIST compare  | MBIST     |--------- 30 um --------------| lec|
+    | in the channels    | controller| u_strip1  rows 2-3           | tor|
+    | beside its macro   |           | u_strip2  rows 4-5           |    |
+    |                    | west      | u_strip3  rows 6-7           |    |
+    |                    | clock     +------------------------------+    |
+    |                    | spine     | south bus + U skew registers |    |
     +-------------------------------------------------------------------+
-     core_clk at the SW corner, clear of macros, test pins south,
-     links west, ring east
+     core_clk in the SRAM block's west channel, test pins south under
+     the west band, links west, ring east at the north band
 
 .. list-table::
    :header-rows: 1
@@ -339,7 +376,7 @@ Tree
 west band beside the strip stack and on along the north band to the east band, with a
 branch into the SRAM block and a tap within about 100 um of each strip's clock pin
 (west edge, mid-height). The strips share the whole top tree except its last tap, so
-the unshared path between two strips is little more than their own trees. The far
+the separate path between two strips is little more than their own trees. The far
 leaves in the east band are about 4.4 mm from the entry, about 4.3 ns at ss.
 
 We plan about 4.5 ns of insertion at ss to every flop and SRAM clock pin, against the
@@ -355,35 +392,40 @@ flat over every flop and SRAM clock pin.
 Output budget
 -------------
 
-The ``vis_*`` outputs have 12.5 - 6.3 - 0.4 = 5.8 ns from the clock edge at the
-``core_clk`` port to the output pin. At about 4.5 ns of insertion, 4.73 ns with the
-5% OCV derate, only about 1.07 ns would be left at ss. The output path needs about
-1.1 ns there (about 0.7 ns clock to output of a scan flop, about 0.3 ns for the
-output buffer into 20 fF, and the wire), so it would fail.
+The sign-off counts every port budget from the mean clock arrival at the core's
+registers, which assumes that the chip balances its clock to the core's insertion.
+We also hold the ``vis_*`` outputs to their budget counted from the ``core_clk``
+port, so that they still work if the chip does not. That leaves
+12.5 - 6.3 - 0.4 = 5.8 ns from the clock edge at the port to the output pin. At
+about 4.5 ns of insertion, 4.73 ns with the 5% OCV derate, only about 1.07 ns would
+be left at ss. The output path needs about 1.1 ns there (about 0.7 ns clock to
+output of a scan flop, about 0.3 ns for the output buffer into 20 fF, and the
+wire), so it would fail.
 
-We therefore budget at most 4.2 ns of insertion at the ``vis_*`` output flops at ss
-(4.41 ns derated), which leaves 1.39 ns and about 0.3 ns of margin. The output flops
-are placed at their pins, on the early side of the allowed skew, and the tree is
-planned from them. Their branch leaves the spine first, with no balancing delay,
-and the rest of the tree is balanced to about 4.5 ns around them. The input and
-output registers of ``core_clk`` ports are kept within 0.3 ns of their own mean
-arrival. Since the ``vis_*`` flops are among the far leaves, this budget is checked
-after clock tree synthesis. If it cannot be met there, the ``vis_*`` pins move west
-along the north edge, which shortens their branch by up to 0.8 mm.
+The rule is therefore a clock-to-pin budget. Clock insertion at the ``vis_*`` output
+flops is at most 4.2 ns at ss (4.41 ns derated), which leaves 1.39 ns and about
+0.3 ns of margin, and those flops are placed at their pins, on the early side of
+the allowed skew. Their branch leaves the spine first, with no balancing delay, and
+the rest of the tree is balanced to about 4.5 ns around them. The input and output
+registers of ``core_clk`` ports are kept within 0.3 ns of their own mean arrival.
+Since the ``vis_*`` flops are among the far leaves, the rule is checked by a
+project script after clock tree synthesis (see Test plan). If it cannot be met
+there, the ``vis_*`` pins move west along the north edge, which shortens their
+branch by up to 0.8 mm.
 
-Taking the output budget from the port edge holds whether or not the chip balances
-its own tree to the core's insertion. Hold on the ``link_*`` and ``vis_ready``
-inputs (0.1 ns minimum input delay) is met only if the chip launches them from a
-clock balanced to the core's input registers, as the sign-off counts port budgets
-from the mean clock arrival at the port registers.
+Hold on the ``link_*`` and ``vis_ready`` inputs (0.1 ns minimum input delay) is met
+only if the chip launches them from a clock balanced to the core's input registers.
 
 SRAM read path
 --------------
 
-The macro delivers read data after the falling edge, so the ``dout1`` and ``dout0``
-capture flops get half a cycle, 12.5 / 2 = 6.25 ns. They sit at the read pins on the
-SRAM's own clock branch, with nothing between the macro pin and D, and their clock
-is gated so that they load only in the cycle after a read. The typical Liberty gives
+The macro delivers read data after the falling edge, so the capture flops in the
+aligner get half a cycle, 12.5 / 2 = 6.25 ns. The port-1 flops (``dout1_word``)
+take the functional read word and the port-0 flops (``dout0_word``) the MBIST read
+word. Both sit at the read pins on the SRAM's own clock branch, with nothing
+between the macro pin and D, and each has its own clock gate that opens only in the
+cycle after a read of its port. The port-1 flops are kept off the scan chains, so
+the functional read path carries no scan multiplexer. The typical Liberty gives
 0.34 to 0.48 ns from the falling edge to ``dout``, about 0.55 ns with the extra 10%
 for a typical-only view and the 5% derate. With 0.4 ns uncertainty, 0.3 ns setup
 and 0.1 ns of macro-to-flop skew this leaves about 4.9 ns. The simulation model
@@ -393,16 +435,18 @@ estimates, since the SRAM model is typical-only.
 Inter-strip hold
 ----------------
 
-Stream bits between strips are flop to flop across 30 um, in both directions (D south,
-U north). Hold there is set by the clock, not by the wire. The unshared clock path
-between two strips is about 1.0 ns at ff (estimate), so 5% OCV on each side costs
-0.10 ns. With 0.1 ns of strip-to-strip skew and 0.05 ns of hold uncertainty a path
-needs about 0.25 ns, against about 0.21 ns clock to output at ff, which is -0.04 ns
-of slack before any hold delay. The strip's ``row_*``, ``down_in_*`` and
-``up_in_*`` budgets therefore have each strip add about 0.3 ns of hold delay at ff on
-those inputs, which gives about 0.26 ns of margin and keeps more than 9 ns of setup
-slack. The ``row_*`` inputs come from top flops and have the same exposure. Only flat
-timing across both levels sees these paths.
+Stream bits between strips are flop to flop across 30 um, in both directions (D
+south, U north). Hold there is set by the clock, not by the wire. We allow about
+0.45 ns of clock offset between a launching flop in one strip and a capturing flop
+in the next: 0.1 ns of strip-to-strip skew, about 0.15 ns of the strip's own skew,
+and OCV on the separate branches. Against about 0.20 ns clock to output at ff this
+leaves the path short of hold, so the strip's minimum input delay on ``row_*``,
+``down_in_*`` and ``up_in_*`` is negative, and each strip adds about 0.3 ns of hold
+delay at ff inside itself on those inputs. The sending strip's output budget in
+turn covers that padding at ss (about 0.8 ns), the setup of the next flop and the
+wire. The ``row_*`` inputs come from top flops and have the same exposure. The
+resulting port budgets are given once, in the strip port table of the interface
+document. Only flat timing across both levels sees the whole paths.
 
 Power grid
 ==========
@@ -413,7 +457,7 @@ straps run over everything, strips and SRAM block included. The macros' met4 rin
 and the strips' met4 straps are fed from the met5 straps, and the core's own supply
 pins are on met5.
 
-Static IR drop is shared out between the levels, since their drops add.
+Static IR drop is divided between the levels, since their drops add.
 
 .. list-table::
    :header-rows: 1
@@ -442,23 +486,49 @@ Scan and MBIST
 
 The core has full scan and clock gating, with ``scan_en`` as the clock gates' test
 enable. In ``shift`` mode (``scan_en`` = 1, ``test_mode`` = 1) both clocks run at
-40 ns and the reset synchronizers pass their pins straight through. Each strip has 5
-chains of about 780 flops, stitched inside the strip. The top's flops, about 3,200
-(estimate), are dealt out evenly over the 20 chains, about 160 each, so every chain
-holds about 940 flops and the lengths differ by far less than the specification's
-10%. One load takes about 940 x 40 ns = 38 us. The SRAM capture flops are left out
-of the chains, so the half-cycle read path carries no scan multiplexer. MBIST
-covers them, since every compare passes through them.
+40 ns in phase and the reset synchronizers pass their pins straight through. Each
+strip has 5 chains, stitched inside the strip, and the top's flops are dealt out
+evenly over the 20 chains at the core's ports, so the lengths stay well within the
+specification's 10%. The chains cross between ``core_clk`` and ``ring_clk`` through
+lockup latches. One load takes about 1,000 x 40 ns = 40 us (estimate). Every flop
+is on a chain except the port-1 read capture flops (``dout1_word``), which MBIST
+covers, since every port-1 compare passes through them. Shifting leaves every
+state machine, pointer and handshake with shifted data, so both resets must be
+applied, at their minimum lengths and with ``test_mode`` = 0, before functional use
+or MBIST.
 
 One MBIST controller tests all eight SRAMs at once, on both ports, at speed in the
 ``mbist`` mode. March C- is up(w0), up(r0, w1), up(r1, w0), down(r0, w1),
 down(r1, w0), up(r0), 10 operations per word. A read uses both ports at the same
-address in the same cycle, and a write uses port 0 with port 1 idle. With 256 words
-that is 2,560 cycles, and with the start synchronizer and the read-compare pipeline
-about 2,570, against the specification's 4,000. Each macro has a sticky fail bit,
-readable over the ring, and ``mbist_fail`` is their OR. ``mbist_start`` is ignored
-while CONTROL.enable is set, and ``run`` is enable and MBIST idle, so a block can
-never start on memory that the run has not filled.
+address in the same cycle, and a write uses port 0 with port 1 idle. The controller
+sends the operation, address and expected value to the aligners. Each aligner
+captures both read words in its own capture flops, two cycles after the read is on
+the macro pins, and compares them a cycle later, so only one mismatch bit per
+station returns to the controller. With 256 words the sequence is 2,560 cycles, and
+with the start synchronizer and the compare pipeline about 2,570, against the
+specification's 4,000. Each macro has a sticky fail bit, readable over the ring, and
+``mbist_fail`` is their OR.
+
+``mbist_start`` enters through a two-flop ``sync_cell`` that resets to 1, and an
+edge detector behind it, so only a low level followed by a high level, both sampled
+after the core reset ends, starts MBIST. The start is ignored while CONTROL.enable
+is set or MBIST is busy. ``run`` is enable and MBIST idle, the aligners' write
+pointers and fill counters restart when ``run`` rises, and the framer opens a block
+only while ``run`` is set, so a block never starts on memory that the run has not
+filled.
+
+Sizing
+======
+
+The specification estimates 19,000 cells per strip and 9,500 in the top, 85,500 in
+all, and accepts an accumulator of 20 to 28 bits. We synthesized both levels at
+every even width from 20 to 28 and took the width whose total of four strips and
+the top comes nearest 85,500. The counts are in the cells record
+(``runs/cells.rst``). At W = 28 the total is 86,101, which is 0.7% over the
+estimate, and W = 26 falls 5% short, so W = 28 is chosen. The top comes out below
+its estimate and the strip above it, since the accumulators and shadows grow with W
+and the top's logic hardly does. Both stay near half of their sign-off ceilings of
+38,000 and 19,000 cells.
 
 Sizes and margins
 =================
@@ -475,10 +545,10 @@ Sizes and margins
      - 136
      - 136
      - none
-   * - Longest block at W
-     - floor((2\ :sup:`W-1` - 1) / 18)
-     - 32,768 register
-     - see Function
+   * - Longest block
+     - MAX_BLOCK_LENGTH
+     - 32,768 register cap
+     - see Accumulator width
    * - Last visibility after the last sample enters
      - about 158 cycles
      - 180 cycles
@@ -504,23 +574,23 @@ Sizes and margins
      - 0 ns slack
      - about 4.9 ns (2.45 ns at 3 ns read)
    * - Inter-strip hold at ff
-     - 0.3 ns added in the strip
+     - about 0.3 ns added in the strip
      - 0 ns slack
-     - about 0.26 ns
+     - set by flat timing
    * - Accumulator loop
-     - carry-select or look-ahead adder
+     - carry-select adder with 4-bit block look-ahead
      - 12.5 ns
      - about 10.6 ns for logic
    * - Strip outline
-     - 1,360 x 340 um at 50%
+     - about 1,360 x 340 um at 50% (estimate)
      - 4:1, 50%
-     - set at first synthesis
+     - drawn from the synthesized area
    * - SRAM block
      - 1,140 x 1,890 um
      - 60 um channels
      - none
    * - Die
-     - about 2,800 x 2,000 um
+     - about 2,800 x 1,900 um
      - not capped
      - fixed at RTL freeze
    * - Channels between strips
@@ -532,13 +602,13 @@ Sizes and margins
      - 3%
      - none
    * - Scan chains
-     - 20 of about 940 flops
+     - 20, top flops dealt out evenly
      - within 10%
-     - about 1%
+     - checked by ``scripts/check_floorplan.py``
    * - Cells
-     - strip 19,000, top 9,500, total 85,500
+     - see Sizing
      - strip 38,000, top 19,000
-     - half of each ceiling
+     - about half of each ceiling
 
 Verification
 ============
@@ -557,10 +627,74 @@ taken without the framer, and fails on any difference.
 
 A testbench that enables the core before link cycle 0 sees the same blocks, provided
 the links are idle before cycle 0 and no station 0 start comes before the slowest
-station has filled. Every case keeps to that. The self-checking testbench is written
-from this note and the interface document by an engineer other than the RTL's
-author. Short scripts of the project add a scan shift simulation through every chain,
-a four-state Icarus simulation in which no control output is unknown after reset,
-flat timing across both levels, and the targets that the sign-off does not measure.
-So far only the model check has been run. Synthesis, layout and the testbench have
-not.
+station has filled. Every case keeps to that.
+
+Test plan
+---------
+
+The self-checking testbench, ``tb/correlator_core_tb.sv``, drives the links, the
+ring and the test pins of ``correlator_core``, keeps its own model of the framer and
+the registers, and checks every beat, register value and status byte. Its SRAM model
+starts from random contents and drives random read data outside a read, so a stale or
+unread word shows up as a wrong visibility. Sign-off names each run after its
+plusargs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Run
+     - Covers
+   * - ``test=workload,seed=1``
+     - 48 blocks of 256 samples with ``vis_ready`` high, no drops, and the figures
+       ``macs_per_cycle`` and ``dump_latency_cycles``
+   * - ``test=backpressure,seed=2``
+     - random, low and bursty ``vis_ready``, dropped and kept blocks, the dropped
+       count and its clearing
+   * - ``test=delays,seed=3``
+     - delays 0 and 500, delays written while enabled, a new run over words left by
+       the previous one, mixed delays, and two full-scale blocks of
+       MAX_BLOCK_LENGTH
+   * - ``test=framing,seed=4``
+     - invalid samples, early starts at full scale, a missing start, mismatched
+       stations, starts without valid samples, and a disable in mid-block at full
+       scale followed by clean blocks
+   * - ``test=mbist,seed=5``
+     - MBIST after traffic, enable at once after MBIST, ``mbist_start`` during
+       traffic, CONTROL.enable written while MBIST runs, a core reset in mid-MBIST,
+       a second start while busy, and the figure ``mbist_cycles``
+   * - ``test=mbist_fail,seed=6,sram_stuck_station=5,sram_stuck_address=200,sram_stuck_bit=31,sram_stuck_value=1``
+       and ``test=mbist_fail,seed=11,sram_stuck_station=2,sram_stuck_address=0,sram_stuck_bit=30,sram_stuck_value=0``
+     - a stuck cell in one macro: its fail bit, ``mbist_fail``, clearing at the next
+       start, and traffic afterwards
+   * - ``test=registers,seed=7``
+     - reset values, clamps, read-only and unused addresses, frames for later nodes,
+       frames of the wrong length, and frames that arrive while the node is busy
+   * - ``test=reset_core,seed=8``
+     - a core reset in mid-traffic, accesses during a long core reset, and a core
+       reset of the minimum length swept over one register write
+   * - ``test=reset_ring,seed=9``
+     - a ring reset in mid-traffic, a ring reset swept over one register write, and
+       an access in the first ring cycle after each release
+   * - ``test=reset_both,seed=10``
+     - both resets together from random states, in mid-transfer and in mid-MBIST,
+       and the resets with ``test_mode`` = 1
+
+The project's own scripts cover the rest.
+
+- ``model/run_cases.py --check`` recomputes the directed cases.
+- ``tests/ring/run.sh`` runs two ring nodes in series, each with its bridge and
+  register bank on its own core clock: hop-count addressing, malformed and
+  overlapping frames, and each reset swept over a transfer.
+- ``tests/four_state/run.sh`` runs the core in Icarus with the kit's cell and SRAM
+  models from unknown state, with delays of 300 and 500 over never-written words,
+  then MBIST, and fails on any unknown control output during or after reset.
+- ``scripts/check_floorplan.py`` holds the placed design and the flow settings to
+  the floorplan and scan targets, and ``tests/floorplan/run.sh`` shows each of its
+  checks failing on a bad input.
+- ``signoff run --early`` checks each level's constraints on the placed design.
+
+Still to be written are the scan shift simulation through every chain, flat timing
+across both levels, and a script after clock tree synthesis that measures insertion
+and skew over every flop and SRAM clock pin and holds the ``vis_*`` output flops to
+at most 4.2 ns of insertion at ss. Results of every run are recorded in ``runs/``.

@@ -188,7 +188,7 @@ module station_aligner
   // Counting the run_start cycle as 0, word m is on port 0 in cycle 3m + 4 and
   // on port 1 in cycle 3m + delay + 5. The ports share a cycle only when the
   // read word trails the written word by (delay + 1) / 3 words, which is 1 to
-  // 170 and never 0 or 256, so they never meet on one address. Word m + 256
+  // 167 and never 0 or 256, so they never meet on one address. Word m + 256
   // overwrites word m in cycle 3m + 772, long after its read.
   alignment_ram u_ram (
     .clk           (clk),
