@@ -67,3 +67,6 @@ ci-strip:
 
 clean-block:
 	rm -rf $(BUILD_DIR)
+
+# TOP LEVEL, VIEWS AND TESTS
+include $(wildcard flow/make/*.mk)

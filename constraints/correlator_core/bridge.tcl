@@ -21,5 +21,8 @@ set_false_path -hold -from [registers {*u_bridge?held_write* *u_bridge?held_addr
 
 # The held read data is stable from before ack rises until the next request is
 # performed, and the ring node loads it only on the synchronized acknowledge.
-set_max_delay $crossing_bound -ignore_clock_latency -from [registers {*u_bridge?held_read_data*}] -to [get_clocks ring_clk]
-set_false_path -hold -from [registers {*u_bridge?held_read_data*}] -to [get_clocks ring_clk]
+# Flattened, these registers take the name of the core's ring_read_data net,
+# which they drive through the bridge's read_data port.
+set held_read_data [registers {*u_bridge?held_read_data* ring_read_data*}]
+set_max_delay $crossing_bound -ignore_clock_latency -from $held_read_data -to [get_clocks ring_clk]
+set_false_path -hold -from $held_read_data -to [get_clocks ring_clk]

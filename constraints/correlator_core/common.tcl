@@ -50,13 +50,17 @@ set_output_delay {*}$core_outside -min 0.0 [get_ports {mbist_done mbist_fail sca
 # ASYNCHRONOUS INPUTS
 set async_bound $core_period
 
-# Registers whose instance or output net matches one of the patterns
+# Registers whose instance or output net matches one of the patterns. Read
+# from a database, an unconnected output such as Q_N gives the net NULL.
 proc registers {patterns} {
     set found {}
     foreach cell [all_registers -cells] {
         set names [list [get_full_name $cell]]
         foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
             foreach net [get_nets -quiet -of_objects $pin] {
+                if {$net eq "NULL"} {
+                    continue
+                }
                 lappend names [get_full_name $net]
             }
         }

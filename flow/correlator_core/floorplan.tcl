@@ -92,7 +92,7 @@ initialize_floorplan -site $placement_site \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $core_left $core_bottom $core_right $core_top]
 source $track_file
-utl::info FLW 70 [format "die %.2f x %.2f um, core (%.2f %.2f) (%.2f %.2f)" \
+utl::info FLW 90 [format "die %.2f x %.2f um, core (%.2f %.2f) (%.2f %.2f)" \
   $die_width $die_height $core_left $core_bottom $core_right $core_top]
 
 set strip_bottom [expr {$core_bottom + [snap_down [expr {($core_height - $stack_height) / 2}] $row_height]}]
@@ -109,7 +109,7 @@ foreach sram [instances_of $sram_master] {
   set y [lindex $sram_row_bottom $row_from_south]
   place_fixed $sram $x $y $orientation
   dict set sram_box $station [list $x $y [expr {$x + $sram_width}] [expr {$y + $sram_height}]]
-  utl::info FLW 71 [format "station %d SRAM at (%.2f, %.2f) %s, top edge %.2f" \
+  utl::info FLW 91 [format "station %d SRAM at (%.2f, %.2f) %s, top edge %.2f" \
     $station $x $y $orientation [expr {$y + $sram_height}]]
 }
 
@@ -120,7 +120,7 @@ foreach strip [instances_of $strip_master] {
   set y [expr {$strip_bottom + (3 - $index) * $strip_pitch}]
   place_fixed $strip $strip_left $y R0
   dict set strip_box $index [list $strip_left $y $strip_right [expr {$y + $strip_height}]]
-  utl::info FLW 72 [format "strip %d at (%.2f, %.2f)" $index $strip_left $y]
+  utl::info FLW 92 [format "strip %d at (%.2f, %.2f)" $index $strip_left $y]
 }
 
 # Rows stop macro_halo short of every macro, so no cell, tap or rail crowds
@@ -244,7 +244,7 @@ dict for {band box} $band_boxes {
   foreach instance [dict get $band_members $band] {
     $group addInst $instance
   }
-  utl::info FLW 73 [format "%s holds %d cells" $band [llength [dict get $band_members $band]]]
+  utl::info FLW 93 [format "%s holds %d cells" $band [llength [dict get $band_members $band]]]
 }
 
 # PINS

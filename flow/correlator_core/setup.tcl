@@ -56,7 +56,9 @@ set macro_halo 5.0
 set sram_top_offset 0.8
 set strip_channel 30.0
 set west_band_width 180.0
-set east_band_width 120.0
+# The 448 dump wires from the four strips converge on the collector in the
+# east band. At 120 um its vertical tracks overflowed in global routing.
+set east_band_width 180.0
 set band_gap 10.0
 set signal_layers {met1 met4}
 set clock_layers {met3 met4}
@@ -79,6 +81,10 @@ set test_control_ports {scan_en test_mode}
 set scan_in_ports {scan_in[%s]}
 set scan_out_ports {scan_out[%s]}
 
+# The SRAM read capture flops take dout1 straight from the macro pins, half a
+# cycle after its falling-edge launch, so they get no scan mux.
+set scan_excluded_flops [list {u_aligner\.dout1_word\[\d+\]}]
+
 # PLACEMENT
 set placement_density 0.60
 
@@ -96,3 +102,8 @@ dict set placement_groups collector {^u_collector\.}
 dict set placement_groups "ring node" {^u_ring_node\.}
 dict set placement_groups bridge {^u_bridge\.}
 dict set placement_groups registers {^u_registers\.}
+
+# GLOBAL ROUTE
+# The same reserve per layer as the routing stage, so the congestion read at
+# placement is the one that routing will meet
+set routing_layer_adjustments {met1 0.6 met2 0.45 met3 0.2 met4 0.15}

@@ -9,11 +9,38 @@ link_design $design_top
 read_mode_constraints $placement_mode
 
 # SCAN FLOPS
+# Flops that match a pattern in scan_excluded_flops stay plain flops. They are
+# held dont_touch while scan_replace runs, which then leaves them alone.
+set excluded_flops [dict create]
+if {[info exists scan_excluded_flops]} {
+  foreach instance [[ord::get_db_block] getInsts] {
+    set name [string map {\\ ""} [$instance getName]]
+    foreach pattern $scan_excluded_flops {
+      if {[regexp $pattern $name]} {
+        dict set excluded_flops $instance [[$instance getMaster] getName]
+        $instance setDoNotTouch 1
+        break
+      }
+    }
+  }
+  if {[llength $scan_excluded_flops] > 0 && [dict size $excluded_flops] == 0} {
+    utl::error FLW 51 "scan_excluded_flops match no instance"
+  }
+}
+
 # Flops become scan flops before the outline is sized, so the area and every
 # timing judgement from here on include the scan muxes. Chains are stitched
 # after placement.
 set_dft_config -max_chains $scan_chain_count -clock_mixing clock_mix
 scan_replace
+
+dict for {instance master} $excluded_flops {
+  $instance setDoNotTouch 0
+  if {[[$instance getMaster] getName] ne $master} {
+    utl::error FLW 52 "[$instance getName] was scan replaced although scan_excluded_flops names it"
+  }
+}
+utl::info FLW 53 "[dict size $excluded_flops] flops kept off the scan chains"
 
 # OUTLINE
 set cell_area 0.0

@@ -77,6 +77,19 @@ foreach port [[ord::get_db_block] getBTerms] {
     regsub -all "\n\\s*pin\\(\"[$port getName]\"\\) \\{\[^{}\]*\\}" $text "" text
   }
 }
+
+# Before the block's tree is built, the timing model still times its clock
+# net as propagated, and one unbuffered net to every register gives a clock
+# tree path of many nanoseconds. The clock is ideal at that stage, at the
+# parent too, so those arcs are taken out of a view from an earlier stage.
+if {$source_stage < 4} {
+  set tree_arc {\n\s*timing\(\) \{\s*timing_sense : \w+;\s*timing_type : (min|max)_clock_tree_path;\s*cell_rise\(scalar\) \{[^{}]*\}\s*cell_fall\(scalar\) \{[^{}]*\}\s*\}}
+  set removed [regsub -all $tree_arc $text "" text]
+  if {$removed != 2 * [llength [all_clocks]] || [string match *_clock_tree_path* $text]} {
+    utl::error FLW 61 "found $removed clock tree path arcs in $view_file, expected two a clock"
+  }
+}
+
 set handle [open $view_file w]
 puts -nonewline $handle $text
 close $handle

@@ -1,0 +1,64 @@
+# SRAM VIEWS
+# Run-time copies of the kit's views, rebuilt when the kit or the generator
+# changes. The top's setup reads them from this folder.
+SRAM_MASTER = sky130_sram_1kbyte_1rw1r_32x256_8
+SRAM_CORNER = TT_1p8V_25C
+SRAM_KIT_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+SRAM_VIEWS_DIR = build/correlator_core/sram
+SRAM_VIEWS = $(SRAM_VIEWS_DIR)/$(SRAM_MASTER).lef $(SRAM_VIEWS_DIR)/$(SRAM_MASTER)_$(SRAM_CORNER).lib
+
+$(SRAM_VIEWS) &: flow/lib/sram_views.tcl $(SRAM_KIT_DIR)/lef/$(SRAM_MASTER).lef \
+  $(SRAM_KIT_DIR)/lib/$(SRAM_MASTER)_$(SRAM_CORNER).lib
+	rm -f $(SRAM_VIEWS)
+	tclsh flow/lib/sram_views.tcl $(SRAM_KIT_DIR) $(SRAM_MASTER) $(SRAM_CORNER) $(SRAM_VIEWS_DIR)
+
+# STRIP VIEWS
+# The abstract and the slow timing view of the placed strip, each written in
+# an openroad session of its own. The strip's database is only read here, so
+# a missing or older one is never rebuilt from this file.
+STRIP_BUILD_DIR = build/correlator_strip
+STRIP_VIEW_SOURCE = 3_place.odb
+STRIP_VIEWS_DIR = build/strip_views
+STRIP_VIEW_INPUTS = $(STRIP_BUILD_DIR)/$(STRIP_VIEW_SOURCE) flow/lib/views.tcl flow/lib/common.tcl \
+  flow/lib/checks.tcl flow/lib/sky130hd.tcl flow/correlator_strip/setup.tcl $(wildcard constraints/correlator_strip/*)
+STRIP_VIEW_ENVIRONMENT = BLOCK=correlator_strip BUILD_DIR=$(STRIP_BUILD_DIR) \
+  SETUP_FILE=flow/correlator_strip/setup.tcl CONSTRAINTS_DIR=constraints/correlator_strip \
+  VIEW_SOURCE=$(STRIP_VIEW_SOURCE) VIEWS_DIR=$(STRIP_VIEWS_DIR)
+STRIP_VIEWS = $(STRIP_VIEWS_DIR)/correlator_strip.lef $(STRIP_VIEWS_DIR)/correlator_strip__ss_100C_1v60.lib
+
+$(STRIP_VIEWS_DIR)/correlator_strip.lef: $(STRIP_VIEW_INPUTS)
+	rm -f $@
+	mkdir -p $(STRIP_VIEWS_DIR)/logs
+	$(STRIP_VIEW_ENVIRONMENT) VIEW=lef $(OPENROAD) flow/lib/views.tcl 2>&1 | tee $(STRIP_VIEWS_DIR)/logs/lef.log
+
+$(STRIP_VIEWS_DIR)/correlator_strip__ss_100C_1v60.lib: $(STRIP_VIEW_INPUTS)
+	rm -f $@
+	mkdir -p $(STRIP_VIEWS_DIR)/logs
+	$(STRIP_VIEW_ENVIRONMENT) VIEW=slow $(OPENROAD) flow/lib/views.tcl 2>&1 | tee $(STRIP_VIEWS_DIR)/logs/slow.log
+
+.PHONY: core-views global_route congestion-image
+
+core-views: $(SRAM_VIEWS) $(STRIP_VIEWS)
+
+# TOP LEVEL
+# Every stage of the top reads the macro views, so each is rebuilt when they
+# change.
+ifeq ($(BLOCK),correlator_core)
+$(BUILD_DIR)/1_synth.v $(BUILD_DIR)/2_floorplan.odb $(BUILD_DIR)/3_1_global_place.odb $(BUILD_DIR)/3_place.odb: \
+  $(SRAM_VIEWS) $(STRIP_VIEWS)
+
+global_route: $(BUILD_DIR)/4_global_route.odb
+
+$(BUILD_DIR)/4_global_route.odb: $(BUILD_DIR)/3_place.odb flow/correlator_core/global_route.tcl flow/correlator_core/reports.tcl \
+  $(SRAM_VIEWS) $(STRIP_VIEWS) $(STAGE_COMMON)
+	rm -f $@
+	$(OPENROAD) flow/correlator_core/global_route.tcl 2>&1 | tee $(LOG_DIR)/4_global_route.log
+
+# The gcell table is written by the global route step
+congestion-image: $(BUILD_DIR)/reports/4_global_route_congestion.png
+
+$(BUILD_DIR)/reports/4_global_route_congestion.png: $(BUILD_DIR)/4_global_route.odb flow/correlator_core/congestion_image.py
+	rm -f $@
+	klayout -zz -r flow/correlator_core/congestion_image.py \
+	  -rd gcells_file=$(BUILD_DIR)/reports/4_global_route_gcells.csv -rd image_file=$@ -rd image_width=1600
+endif
