@@ -1,8 +1,8 @@
 BLOCK ?= correlator_strip
 THREADS ?= 8
-BUILD_DIR ?= build/$(BLOCK)
-SETUP_FILE ?= flow/$(BLOCK)/setup.tcl
-CONSTRAINTS_DIR ?= constraints/$(BLOCK)
+BUILD_DIR = build/$(BLOCK)
+SETUP_FILE = flow/$(BLOCK)/setup.tcl
+CONSTRAINTS_DIR = constraints/$(BLOCK)
 PARAMETERS ?=
 WIDTHS ?= 20 22 24 26 28
 

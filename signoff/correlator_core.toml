@@ -2,6 +2,9 @@ include = "signoff/correlator_core.limits.toml"
 design = "designs/correlator_core.json"
 patience = 4
 
+[vars]
+strip_views = "build/strip_views"
+
 [files]
 synth = "build/correlator_core/1_synth.v"
 odb = "build/correlator_core/3_place.odb"
@@ -25,6 +28,8 @@ model = ["tb/sky130_sram_1kbyte_1rw1r_32x256_8.sv"]
 
 [[macro]]
 name = "correlator_strip"
+lef = "$strip_views/correlator_strip.lef"
+lib = { slow = "$strip_views/correlator_strip__ss_100C_1v60.lib", typical = "$strip_views/correlator_strip__tt_025C_1v80.lib", fast = "$strip_views/correlator_strip__ff_n40C_1v95.lib" }
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

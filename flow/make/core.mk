@@ -13,7 +13,7 @@ $(SRAM_VIEWS) &: flow/lib/sram_views.tcl $(SRAM_KIT_DIR)/lef/$(SRAM_MASTER).lef 
 	tclsh flow/lib/sram_views.tcl $(SRAM_KIT_DIR) $(SRAM_MASTER) $(SRAM_CORNER) $(SRAM_VIEWS_DIR)
 
 # STRIP VIEWS
-# The abstract and the slow timing view of the placed strip, each written in
+# The abstract and the timing views of the placed strip, each written in
 # an openroad session of its own. The strip's database is only read here, so
 # a missing or older one is never rebuilt from this file.
 STRIP_BUILD_DIR = build/correlator_strip
@@ -24,7 +24,8 @@ STRIP_VIEW_INPUTS = $(STRIP_BUILD_DIR)/$(STRIP_VIEW_SOURCE) flow/lib/views.tcl f
 STRIP_VIEW_ENVIRONMENT = BLOCK=correlator_strip BUILD_DIR=$(STRIP_BUILD_DIR) \
   SETUP_FILE=flow/correlator_strip/setup.tcl CONSTRAINTS_DIR=constraints/correlator_strip \
   VIEW_SOURCE=$(STRIP_VIEW_SOURCE) VIEWS_DIR=$(STRIP_VIEWS_DIR)
-STRIP_VIEWS = $(STRIP_VIEWS_DIR)/correlator_strip.lef $(STRIP_VIEWS_DIR)/correlator_strip__ss_100C_1v60.lib
+STRIP_VIEWS = $(STRIP_VIEWS_DIR)/correlator_strip.lef $(STRIP_VIEWS_DIR)/correlator_strip__ss_100C_1v60.lib \
+  $(STRIP_VIEWS_DIR)/correlator_strip__tt_025C_1v80.lib $(STRIP_VIEWS_DIR)/correlator_strip__ff_n40C_1v95.lib
 
 $(STRIP_VIEWS_DIR)/correlator_strip.lef: $(STRIP_VIEW_INPUTS)
 	rm -f $@
@@ -35,6 +36,16 @@ $(STRIP_VIEWS_DIR)/correlator_strip__ss_100C_1v60.lib: $(STRIP_VIEW_INPUTS)
 	rm -f $@
 	mkdir -p $(STRIP_VIEWS_DIR)/logs
 	$(STRIP_VIEW_ENVIRONMENT) VIEW=slow $(OPENROAD) flow/lib/views.tcl 2>&1 | tee $(STRIP_VIEWS_DIR)/logs/slow.log
+
+$(STRIP_VIEWS_DIR)/correlator_strip__tt_025C_1v80.lib: $(STRIP_VIEW_INPUTS)
+	rm -f $@
+	mkdir -p $(STRIP_VIEWS_DIR)/logs
+	$(STRIP_VIEW_ENVIRONMENT) VIEW=typical $(OPENROAD) flow/lib/views.tcl 2>&1 | tee $(STRIP_VIEWS_DIR)/logs/typical.log
+
+$(STRIP_VIEWS_DIR)/correlator_strip__ff_n40C_1v95.lib: $(STRIP_VIEW_INPUTS)
+	rm -f $@
+	mkdir -p $(STRIP_VIEWS_DIR)/logs
+	$(STRIP_VIEW_ENVIRONMENT) VIEW=fast $(OPENROAD) flow/lib/views.tcl 2>&1 | tee $(STRIP_VIEWS_DIR)/logs/fast.log
 
 .PHONY: core-views global_route congestion-image
 
