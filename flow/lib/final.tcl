@@ -1,0 +1,33 @@
+source flow/lib/common.tcl
+source flow/lib/pdn.tcl
+source flow/lib/corners.tcl
+
+open_corner_stage 5_route.odb
+
+# DATABASE AND NETLISTS
+# The database and DEF are written before extraction, which drops the
+# router's patches.
+save_stage 6_final.odb
+write_def $build_dir/6_final.def
+write_verilog $build_dir/6_final.v
+write_verilog -include_pwr_gnd $build_dir/6_final_supplies.v
+
+# PARASITICS
+set extraction_corners [dict create \
+  ss_100C_1v60 [list slow $extraction_rules_max] \
+  tt_025C_1v80 [list {} $kit_root/libs.tech/openlane/rules.openrcx.sky130A.nom.calibre] \
+  ff_n40C_1v95 [list fast $extraction_rules_min]]
+define_process_corner -ext_model_index 0 X
+dict for {corner_name setting} $extraction_corners {
+  lassign $setting corner rules_file
+  extract_parasitics -ext_model_file $rules_file
+  write_spef $build_dir/6_final_$corner_name.spef
+  if {$corner ne ""} {
+    read_spef -corner $corner $build_dir/6_final_$corner_name.spef
+  }
+}
+
+report_stage_timing 6_final
+report_corner_timing 6_final
+check_antennas -report_file $reports_dir/6_final_antennas.rpt
+report_wire_length -detailed_route -summary

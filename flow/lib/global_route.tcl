@@ -1,0 +1,48 @@
+source flow/lib/common.tcl
+source flow/lib/pdn.tcl
+source flow/lib/corners.tcl
+
+open_corner_stage 4_cts.odb
+
+# GLOBAL ROUTE
+# Lower layers keep more of their capacity in reserve, which leaves the
+# detailed router room for pin access on met1 and met2.
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+set_global_routing_layer_adjustment met1 0.6
+set_global_routing_layer_adjustment met2 0.45
+set_global_routing_layer_adjustment met3 0.2
+set_global_routing_layer_adjustment met4 0.15
+set_placement_padding -masters $tie_cell -left 1 -right 1
+pin_access
+global_route -congestion_report_file $reports_dir/5_1_grt_congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_corner_timing 5_1_grt_before_repair
+
+# REPAIR
+set hold_margin 0.05
+global_route -start_incremental
+repair_design
+repair_timing -setup -repair_tns 100
+foreach port $test_control_ports {
+  unset_case_analysis [get_ports $port]
+}
+repair_timing -hold -hold_margin $hold_margin
+read_mode_constraints $placement_mode
+connect_supplies
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports_dir/5_1_grt_congestion_repair.rpt
+
+# ANTENNAS
+repair_antennas -iterations 5 -ratio_margin 30
+check_placement -verbose
+check_antennas -report_file $reports_dir/5_1_grt_antennas.rpt
+connect_supplies
+
+estimate_parasitics -global_routing
+report_stage_timing 5_1_grt
+report_corner_timing 5_1_grt
+report_wire_length -global_route -summary
+
+check_supply_connections
+save_stage 5_1_grt.odb
+write_guides $build_dir/5_1_grt.guide
