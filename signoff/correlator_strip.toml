@@ -3,7 +3,7 @@ design = "designs/correlator_strip.json"
 
 [files]
 synth = "build/correlator_strip/1_synth.v"
-odb = "build/correlator_strip/3_place.odb"
+odb = "build/correlator_strip/6_final.odb"
 gds = "build/correlator_strip/6_final.gds"
 
 [[mode]]
@@ -19,6 +19,16 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched in the flow after placement"
+
+[[allow]]
+what = "constant_output"
+names = ["dump_data[0]", "dump_data[28]", "dump_data[56]", "dump_data[84]"]
+reason = "every product and so every sum is even, so the cells keep the accumulators without bit 0 and the lowest bit of each dumped sum is 0"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the strip's clock gates take their test enable from scan_en; test_mode stays on the strip's pins so that its test interface matches the top's"
 
 # Port budgets derived from the top floorplan, until they are written from the placed top
 [timing]

@@ -7,3 +7,10 @@ set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 
 source [file join [file dirname [info script]] common.tcl]
+
+# SCAN INPUTS
+# In functional operation the chains' first flops ignore these inputs, since
+# scan_en is held at 0. They come from the top's scan segment registers, like
+# the other inputs from the top.
+set_input_delay {*}$core_outside -max 1.0 [get_ports scan_in*]
+set_input_delay {*}$core_outside -min 0.1 [get_ports scan_in*]
