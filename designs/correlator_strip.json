@@ -34,7 +34,19 @@
     "data": [],
     "seconds": 40,
     "instance": "dut.u_strip0",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=backpressure +seed=2",
+      "+test=delays +seed=3",
+      "+test=framing +seed=4",
+      "+test=mbist +seed=5",
+      "+test=mbist_fail +seed=6 +sram_stuck_station=5 +sram_stuck_address=200 +sram_stuck_bit=31 +sram_stuck_value=1",
+      "+test=mbist_fail +seed=11 +sram_stuck_station=2 +sram_stuck_address=0 +sram_stuck_bit=30 +sram_stuck_value=0",
+      "+test=registers +seed=7",
+      "+test=reset_core +seed=8",
+      "+test=reset_ring +seed=9",
+      "+test=reset_both +seed=10"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/correlator_model.py",
