@@ -174,6 +174,26 @@ and the RTL match all passed. These checks failed:
   not a fault of the layout.
 - ``record``: ``runs/signoff.csv has no row for correlator_strip``.
 
+Sign-off after the fixes
+------------------------
+
+The constant lowest dump bits and the unread ``test_mode`` were listed under
+``[[allow]]`` with their reasons, ``scan_in`` got a functional input delay of
+0.1 to 1.0 ns with a matching port entry in the strip's configuration, and
+the bench's ring-reset sweep was corrected. The layout was not rebuilt: none
+of these changes touch it, and the new input delay reaches only scan mux
+inputs that case analysis turns off in the functional mode.
+
+``signoff run signoff/correlator_strip.toml --record`` on the same final
+database then ended::
+
+  SIGNOFF PASS correlator_strip: 27 passed; not applicable: frozen, macros, rebuilt, levels, goals, faults, record
+
+with setup slack +1.963 ns, hold slack +0.071 ns, 22.9 mW and 227,815 um2 of
+cells. The figures are recorded in ``runs/signoff.csv``. The run before it
+failed only ``sdc``, on the missing port entry for ``scan_in`` in the
+functional mode.
+
 Not checked
 -----------
 

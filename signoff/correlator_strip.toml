@@ -63,6 +63,11 @@ modes = ["shift"]
 input_ns = [0.1, 20.0]
 
 [[timing.port]]
+name = ["scan_in"]
+modes = ["func"]
+input_ns = [0.1, 1.0]
+
+[[timing.port]]
 name = ["scan_out"]
 output_pct = [0.0, 50.0]
 
