@@ -9,8 +9,8 @@ test: test-model test-units test-function test-strip test-core
 # Each sign-off run gets its own folder, since a run empties its folder first.
 test-function:
 	signoff lock
-	signoff run signoff/correlator_core.toml --only lock,design,bench,mutants --out $(CI_DIR)/core_function
-	signoff run signoff/correlator_strip.toml --only lock,design,bench,mutants --out $(CI_DIR)/strip_function
+	signoff run signoff/correlator_core.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/core_function
+	signoff run signoff/correlator_strip.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/strip_function
 
 test-model:
 	python3 model/run_cases.py --check

@@ -1,0 +1,102 @@
+Runs
+====
+
+One row for each run that decided something. Timing is at ss_100C_1v60 for
+setup and at the worst of the loaded corners for hold. Placement rows use
+ideal clocks and wire estimates, and hold there is read before any hold
+repair. Area is the cell area that the stage reports, macros included at the
+top. A dash means the stage did not produce that figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level and run
+     - Stage reached
+     - Setup WNS, worst slack (ns)
+     - TNS (ns)
+     - Hold worst slack (ns)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record, commit
+   * - Strip, ACC_WIDTH 28
+     - placement
+     - 0.00, +2.20
+     - 0.00
+     - -0.07
+     - -
+     - -
+     - 218,338
+     - ``strip_place.rst``, 931de6c
+   * - Top, strip view with clock tree arcs
+     - global placement
+     - -8.45
+     - -1,619.74
+     - -13.20
+     - -
+     - -
+     - -
+     - ``core_place.rst``, e6c2906
+   * - Top, east band 120 um
+     - global route
+     - 0.00, +0.48
+     - 0.00
+     - +0.42
+     - 56
+     - -
+     - -
+     - ``core_congestion.rst``, e6c2906
+   * - Top, east band 180 um
+     - global route
+     - 0.00, +0.98
+     - 0.00
+     - +0.43
+     - 0
+     - -
+     - 3,434,731
+     - ``core_place.rst``, e6c2906
+   * - Strip, scan chains stitched
+     - scan
+     - 0.00, +2.16
+     - 0.00
+     - -0.07
+     - -
+     - -
+     - 219,552
+     - ``strip_route.rst``, ec8e6fe
+   * - Strip, clock tree with hold repair at ss and ff
+     - clock tree
+     - 0.00, +2.00
+     - 0.00
+     - +0.08 (ff)
+     - -
+     - -
+     - 234,629
+     - ``strip_route.rst``, ec8e6fe
+   * - Strip, global route with antenna repair
+     - global route
+     - 0.00, +0.68
+     - 0.00
+     - +0.08 (ff)
+     - 0
+     - -
+     - 234,844
+     - ``strip_route.rst``, ec8e6fe
+   * - Strip, detailed route and fill, extracted
+     - final
+     - 0.00, +1.96
+     - 0.00
+     - +0.08 (ff)
+     - 0
+     - 0
+     - 234,854
+     - ``strip_route.rst``, ec8e6fe
+   * - Strip, whole sign-off run
+     - sign-off
+     - +1.963
+     - 0.00
+     - +0.071 (ff)
+     - -
+     - 0
+     - 227,815 (cells)
+     - ``strip_route.rst``, ec8e6fe
