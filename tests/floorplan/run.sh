@@ -2,14 +2,14 @@
 set -euo pipefail
 
 ROOT="$(cd "$(dirname "${BASH_SOURCE[0]}")/../.." && pwd)"
-BUILD_DIR="${BUILD_DIR:-$ROOT/build/floorplan_check}"
+TEST_DIR="${TEST_DIR:-$ROOT/build/floorplan_check}"
 STRIP_DIR="${STRIP_DIR:-$ROOT/build/correlator_strip}"
 CORE_DIR="${CORE_DIR:-$ROOT/build/correlator_core}"
 STRIP_ODB="${STRIP_ODB:-$STRIP_DIR/3_place.odb}"
 CORE_ODB="${CORE_ODB:-$CORE_DIR/3_place.odb}"
 
 cd "$ROOT"
-mkdir -p "$BUILD_DIR"
+mkdir -p "$TEST_DIR"
 
 run_openroad() {
   openroad -python -exit -no_splash -no_init "$@"
@@ -20,7 +20,7 @@ expect_fault() {
   local check=$1
   local case_name=$2
   shift 2
-  local log="$BUILD_DIR/$case_name.log"
+  local log="$TEST_DIR/$case_name.log"
   if run_openroad scripts/check_floorplan.py -- "$@" > "$log" 2>&1; then
     echo "$case_name: the check passed a bad input"
     exit 1
@@ -43,28 +43,28 @@ expect_pass() {
 
 # REAL DATABASES
 run_openroad scripts/check_floorplan.py -- --block correlator_strip --odb "$STRIP_ODB" \
-  > "$BUILD_DIR/strip.log" 2>&1 || true
+  > "$TEST_DIR/strip.log" 2>&1 || true
 run_openroad scripts/check_floorplan.py -- --block correlator_core --odb "$CORE_ODB" \
-  > "$BUILD_DIR/core.log" 2>&1 || true
-expect_pass floorplan_utilization "$BUILD_DIR/strip.log"
-expect_pass pin_sides "$BUILD_DIR/strip.log"
-expect_pass sram_placement "$BUILD_DIR/core.log"
+  > "$TEST_DIR/core.log" 2>&1 || true
+expect_pass floorplan_utilization "$TEST_DIR/strip.log"
+expect_pass pin_sides "$TEST_DIR/strip.log"
+expect_pass sram_placement "$TEST_DIR/core.log"
 
 # STRIP SETTINGS WITH THE WRONG UTILIZATION
 sed 's/^set core_utilization .*/set core_utilization 0.60/' flow/correlator_strip/setup.tcl \
-  > "$BUILD_DIR/strip_setup_utilization.tcl"
+  > "$TEST_DIR/strip_setup_utilization.tcl"
 expect_fault floorplan_utilization strip_utilization --block correlator_strip --odb "$STRIP_ODB" \
-  --floorplan-odb "$STRIP_DIR/2_floorplan.odb" --setup "$BUILD_DIR/strip_setup_utilization.tcl"
+  --floorplan-odb "$STRIP_DIR/2_floorplan.odb" --setup "$TEST_DIR/strip_setup_utilization.tcl"
 
 # STRIP WITH A ROW PIN ON THE EAST EDGE
 run_openroad tests/floorplan/break_floorplan.py -- --odb "$STRIP_ODB" \
-  --out "$BUILD_DIR/strip_moved_pin.odb" --fault moved_pin
-expect_fault pin_sides strip_moved_pin --block correlator_strip --odb "$BUILD_DIR/strip_moved_pin.odb" \
+  --out "$TEST_DIR/strip_moved_pin.odb" --fault moved_pin
+expect_fault pin_sides strip_moved_pin --block correlator_strip --odb "$TEST_DIR/strip_moved_pin.odb" \
   --floorplan-odb "$STRIP_DIR/2_floorplan.odb"
 
 # CORE WITH ONE SRAM TURNED
 run_openroad tests/floorplan/break_floorplan.py -- --odb "$CORE_ODB" \
-  --out "$BUILD_DIR/core_turned_sram.odb" --fault turned_sram
-expect_fault sram_placement core_turned_sram --block correlator_core --odb "$BUILD_DIR/core_turned_sram.odb"
+  --out "$TEST_DIR/core_turned_sram.odb" --fault turned_sram
+expect_fault sram_placement core_turned_sram --block correlator_core --odb "$TEST_DIR/core_turned_sram.odb"
 
 echo "FLOORPLAN CHECK FAULTS DETECTED"

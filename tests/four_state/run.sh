@@ -5,7 +5,7 @@ ROOT="$(cd "$(dirname "${BASH_SOURCE[0]}")/../.." && pwd)"
 
 # RTL_DIR points the test at another copy of the RTL
 RTL_DIR="${RTL_DIR:-$ROOT/rtl}"
-BUILD_DIR="${BUILD_DIR:-$ROOT/build/four_state}"
+TEST_DIR="${TEST_DIR:-$ROOT/build/four_state}"
 
 fail() {
   echo "four state: $1"
@@ -24,8 +24,8 @@ for model in "$CELL_MODELS/primitives.v" "$CELL_MODELS/sky130_fd_sc_hd.v" "$SRAM
   [ -f "$model" ] || fail "missing $model"
 done
 
-mkdir -p "$BUILD_DIR"
-rm -f "$BUILD_DIR/four_state.vvp" "$BUILD_DIR/sram_model.v" "$BUILD_DIR/build.log" "$BUILD_DIR/run.log"
+mkdir -p "$TEST_DIR"
+rm -f "$TEST_DIR/four_state.vvp" "$TEST_DIR/sram_model.v" "$TEST_DIR/build.log" "$TEST_DIR/run.log"
 
 # RTL FILES
 RTL_LIST="$(python3 - "$ROOT" "$RTL_DIR" <<'EOF'
@@ -55,37 +55,37 @@ mapfile -t RTL_FILES <<< "$RTL_LIST"
       -e 's/^\( *parameter VERBOSE = \)1 ;/\10 ;/' \
       -e '/^ *reg \[DATA_WIDTH-1:0\] *dout0;/a\  reg [DATA_WIDTH-1:0]  mem [0:RAM_DEPTH-1];' \
       "$SRAM_MODEL"
-} > "$BUILD_DIR/sram_model.v"
+} > "$TEST_DIR/sram_model.v"
 
-[ "$(grep -c 'mem \[0:RAM_DEPTH-1\]' "$BUILD_DIR/sram_model.v")" -eq 1 ] || fail "SRAM model copy has no single mem declaration"
-grep -q 'parameter VERBOSE = 0 ;' "$BUILD_DIR/sram_model.v" || fail "SRAM model copy still prints every access"
+[ "$(grep -c 'mem \[0:RAM_DEPTH-1\]' "$TEST_DIR/sram_model.v")" -eq 1 ] || fail "SRAM model copy has no single mem declaration"
+grep -q 'parameter VERBOSE = 0 ;' "$TEST_DIR/sram_model.v" || fail "SRAM model copy still prints every access"
 
 # BUILD
 iverilog -g2012 -DFUNCTIONAL '-DUNIT_DELAY=#0' \
   -s four_state_tb \
-  -o "$BUILD_DIR/four_state.vvp" \
+  -o "$TEST_DIR/four_state.vvp" \
   "$ROOT/tests/four_state/four_state_tb.sv" \
   "${RTL_FILES[@]}" \
-  "$BUILD_DIR/sram_model.v" \
+  "$TEST_DIR/sram_model.v" \
   -l "$CELL_MODELS/primitives.v" \
   -l "$CELL_MODELS/sky130_fd_sc_hd.v" \
-  > "$BUILD_DIR/build.log" 2>&1 || {
-    cat "$BUILD_DIR/build.log"
+  > "$TEST_DIR/build.log" 2>&1 || {
+    cat "$TEST_DIR/build.log"
     fail "build failed"
   }
 
 # RUN
 status=0
-timeout 300 vvp -n "$BUILD_DIR/four_state.vvp" > "$BUILD_DIR/run.log" 2>&1 || status=$?
-cat "$BUILD_DIR/run.log"
+timeout 300 vvp -n "$TEST_DIR/four_state.vvp" > "$TEST_DIR/run.log" 2>&1 || status=$?
+cat "$TEST_DIR/run.log"
 
 [ "$status" -eq 0 ] || fail "simulation exited with status $status"
 
 # The macro model reports a port 0 write and a port 1 read of one address itself
-if grep -E -q '^(FAIL|ERROR|FATAL)|WARNING: Writing and reading' "$BUILD_DIR/run.log"; then
+if grep -E -q '^(FAIL|ERROR|FATAL)|WARNING: Writing and reading' "$TEST_DIR/run.log"; then
   fail "simulation reported errors"
 fi
 
-grep -q '^FOUR STATE BENCH PASS$' "$BUILD_DIR/run.log" || fail "simulation did not report a pass"
+grep -q '^FOUR STATE BENCH PASS$' "$TEST_DIR/run.log" || fail "simulation did not report a pass"
 
 echo "FOUR STATE PASS"

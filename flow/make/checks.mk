@@ -1,0 +1,43 @@
+# PROJECT CHECKS
+# Scan flush, clock insertion, flat timing and the IR split, on the final
+# netlists and SPEF of each level. At the top, the four strip instances are
+# read from the strip's own final netlist and SPEF. Each check only reads its
+# inputs, so a missing or older database is never rebuilt from here.
+.PHONY: checks check-scan check-clocks flat-timing check-ir test-checks
+
+CHECK_THREADS ?= 4
+STRIP_FINAL_DIR = build/correlator_strip
+SCAN_CHAINS_correlator_strip = 5
+SCAN_CHAINS_correlator_core = 20
+CHECK_NETLISTS = --netlist $(BUILD_DIR)/6_final.v
+ifeq ($(BLOCK),correlator_core)
+CHECK_NETLISTS += --netlist $(STRIP_FINAL_DIR)/6_final.v
+CLOCK_OUTPUT_PORTS = --output-ports "vis_data* vis_baseline* vis_last vis_valid"
+endif
+
+checks: check-scan check-clocks flat-timing
+
+check-scan:
+	python3 scripts/check_scan.py --top $(BLOCK) $(CHECK_NETLISTS) --chains $(SCAN_CHAINS_$(BLOCK)) \
+	  --out build/checks_scan/$(BLOCK)
+
+check-clocks:
+	python3 scripts/check_clocks.py --level $(BLOCK) --threads $(CHECK_THREADS) $(CLOCK_OUTPUT_PORTS) \
+	  --out build/checks_clocks/$(BLOCK)
+
+flat-timing:
+	python3 scripts/flat_timing.py --level $(BLOCK) --threads $(CHECK_THREADS) --out build/checks_flat_timing/$(BLOCK)
+
+# The split reads both levels' sign-off runs, so it has no BLOCK
+check-ir:
+	python3 scripts/check_ir.py --strip-report build/signoff_strip_full/report.json \
+	  --core-report build/signoff_core_full/report.json
+
+# BAD INPUTS
+# Each check is shown failing on a broken copy of its input.
+test-checks:
+	bash tests/scan/run.sh
+	bash tests/clocks/run.sh
+	bash tests/flat_timing/run.sh
+	bash tests/ir/run.sh
+	@echo "CHECK FAULTS DETECTED"

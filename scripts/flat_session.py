@@ -1,0 +1,75 @@
+import os
+import shutil
+import subprocess
+import time
+
+CORNERS = {"ss": "ss_100C_1v60", "tt": "tt_025C_1v80", "ff": "ff_n40C_1v95"}
+BLOCK = "correlator_strip"
+LEVELS = ("correlator_strip", "correlator_core")
+
+
+def add_design_arguments(parser):
+    parser.add_argument("--level", required=True, choices=LEVELS)
+    parser.add_argument("--build", default="build", help="folder holding each level's build folder")
+    parser.add_argument("--netlist", help="the level's final netlist, default BUILD/LEVEL/6_final.v")
+    parser.add_argument("--block-netlist", help="the strip's final netlist at the top, default BUILD/correlator_strip/6_final.v")
+    parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--timeout", type=int, default=3600, help="seconds for each session")
+
+
+# Files of one corner: the level's netlist and SPEF, and at the top the
+# strip's netlist and SPEF for its instances
+def design_files(options, corner):
+    level_dir = os.path.join(options.build, options.level)
+    block_dir = os.path.join(options.build, BLOCK)
+    name = CORNERS[corner]
+    files = {
+        "CHECK_TOP": options.level,
+        "CHECK_CORNER": corner,
+        "CHECK_NETLISTS": [options.netlist or os.path.join(level_dir, "6_final.v")],
+        "CHECK_SPEF": os.path.join(level_dir, f"6_final_{name}.spef"),
+    }
+    if options.level != BLOCK:
+        files["CHECK_NETLISTS"].append(options.block_netlist or os.path.join(block_dir, "6_final.v"))
+        files["CHECK_BLOCK"] = BLOCK
+        files["CHECK_BLOCK_SPEF"] = os.path.join(block_dir, f"6_final_{name}.spef")
+    return files
+
+
+def missing_files(files):
+    paths = list(files["CHECK_NETLISTS"]) + [files["CHECK_SPEF"]]
+    if "CHECK_BLOCK_SPEF" in files:
+        paths.append(files["CHECK_BLOCK_SPEF"])
+    return [path for path in paths if not os.path.isfile(path)]
+
+
+# One sta session. Returns its exit status (None on a time-out), its log and
+# the seconds it took.
+def run_session(script, files, extra, log_path, threads, timeout):
+    if shutil.which("sta") is None:
+        raise RuntimeError("sta not found")
+    environment = dict(os.environ)
+    for key, value in files.items():
+        environment[key] = " ".join(value) if isinstance(value, list) else value
+    environment.update(extra)
+    environment["CHECK_THREADS"] = str(threads)
+    started = time.time()
+    with open(log_path, "w") as log:
+        try:
+            status = subprocess.run(["sta", "-no_init", "-no_splash", "-exit", script], stdout=log,
+                                    stderr=subprocess.STDOUT, env=environment, timeout=timeout).returncode
+        except subprocess.TimeoutExpired:
+            status = None
+    with open(log_path) as log:
+        text = log.read()
+    return status, text, time.time() - started
+
+
+# sta exits 0 after an error in a sourced script, so the log is read too
+def session_errors(status, text):
+    errors = [line for line in text.splitlines() if line.startswith("Error")]
+    if status is None:
+        errors.append("session timed out")
+    elif status != 0:
+        errors.append(f"session exited with status {status}")
+    return errors

@@ -1,0 +1,60 @@
+# Shared by the flat clock and timing sessions. The environment names one
+# corner, the top module, its final netlists (top first) and its SPEF, and the
+# hardened block whose instances get the block's own SPEF.
+proc required_environment {name} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    error "$name is not set"
+  }
+  return $::env($name)
+}
+
+proc require_file {path} {
+  if {![file isfile $path]} {
+    error "missing $path"
+  }
+  return $path
+}
+
+set corner [required_environment CHECK_CORNER]
+set top_module [required_environment CHECK_TOP]
+set netlists [required_environment CHECK_NETLISTS]
+set top_spef [required_environment CHECK_SPEF]
+set block_module [expr {[info exists ::env(CHECK_BLOCK)] ? $::env(CHECK_BLOCK) : ""}]
+set block_spef [expr {[info exists ::env(CHECK_BLOCK_SPEF)] ? $::env(CHECK_BLOCK_SPEF) : ""}]
+set threads [expr {[info exists ::env(CHECK_THREADS)] ? $::env(CHECK_THREADS) : 4}]
+sta::set_thread_count $threads
+
+# LIBERTY
+# The SRAM has a typical view only. The constraints derate it at every corner.
+set corner_names [dict create ss ss_100C_1v60 tt tt_025C_1v80 ff ff_n40C_1v95]
+if {![dict exists $corner_names $corner]} {
+  error "unknown corner $corner"
+}
+set corner_name [dict get $corner_names $corner]
+set kit_root $::env(PDK_ROOT)/sky130A/libs.ref
+read_liberty [require_file $kit_root/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$corner_name.lib]
+read_liberty [require_file $kit_root/sky130_sram_macros/lib/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib]
+
+# NETLISTS
+foreach netlist $netlists {
+  read_verilog [require_file $netlist]
+}
+link_design $top_module
+
+# PARASITICS
+# Each instance of the hardened block gets the block's own SPEF under its path.
+# The top's SPEF is read last, so that it annotates the nets it owns, which end
+# on the block's pins.
+set block_instances {}
+if {$block_module ne ""} {
+  set block_instances [get_cells -quiet -filter "ref_name == $block_module" *]
+  if {![llength $block_instances]} {
+    error "$top_module has no instance of $block_module"
+  }
+  require_file $block_spef
+  foreach instance $block_instances {
+    read_spef -path [get_full_name $instance] $block_spef
+  }
+}
+read_spef [require_file $top_spef]
+puts "CORNER $corner $corner_name, [llength $netlists] netlists, [llength $block_instances] block instances"
