@@ -126,6 +126,8 @@ proc report_stage_timing {stage} {
   report_tns
   report_wns
   report_worst_slack -max
+  report_worst_slack -min
+  report_tns -min
   report_design_area
   report_checks -path_delay max -group_path_count 20 -format end
   report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -sort_by_slack \
