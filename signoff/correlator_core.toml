@@ -3,11 +3,12 @@ design = "designs/correlator_core.json"
 patience = 4
 
 [vars]
-strip_views = "build/strip_views"
+strip_views = "build/strip_views_final"
+strip_build = "build/correlator_strip"
 
 [files]
 synth = "build/correlator_core/1_synth.v"
-odb = "build/correlator_core/3_place.odb"
+odb = "build/correlator_core/6_final.odb"
 gds = "build/correlator_core/6_final.gds"
 
 [[mode]]
@@ -24,12 +25,15 @@ sdc = ["constraints/correlator_core/mbist.sdc"]
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef = "build/correlator_core/sram/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 model = ["tb/sky130_sram_1kbyte_1rw1r_32x256_8.sv"]
 
 [[macro]]
 name = "correlator_strip"
 lef = "$strip_views/correlator_strip.lef"
 lib = { slow = "$strip_views/correlator_strip__ss_100C_1v60.lib", typical = "$strip_views/correlator_strip__tt_025C_1v80.lib", fast = "$strip_views/correlator_strip__ff_n40C_1v95.lib" }
+gds = "$strip_build/6_final.gds"
+report = "build/signoff/correlator_strip/report.json"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

@@ -24,14 +24,19 @@ set black_box_modules {}
 # The SRAM views are run-time copies: the Liberty without the 0.04 ns slew limit
 # on address and mask pins that no cell can meet, and the LEF with a gate area
 # on every input so that antenna repair protects the macro pins. The strip is
-# read as its abstract and its slow-corner timing view, in synthesis too.
+# read as its abstract and its slow-corner timing view, in synthesis too, and
+# by its own view at each corner from the clock tree on. The views are those
+# of the routed strip unless make names another folder.
 set sram_master sky130_sram_1kbyte_1rw1r_32x256_8
 set strip_master correlator_strip
 set sram_views build/correlator_core/sram
-set strip_views build/strip_views
+set strip_views [expr {[info exists ::env(STRIP_VIEWS_DIR)] ? $::env(STRIP_VIEWS_DIR) : "build/strip_views_final"}]
 set macro_liberty_files [list \
   $sram_views/${sram_master}_TT_1p8V_25C.lib \
   $strip_views/${strip_master}__ss_100C_1v60.lib]
+set macro_corner_liberty_files [dict create \
+  slow [list $sram_views/${sram_master}_TT_1p8V_25C.lib $strip_views/${strip_master}__ss_100C_1v60.lib] \
+  fast [list $sram_views/${sram_master}_TT_1p8V_25C.lib $strip_views/${strip_master}__ff_n40C_1v95.lib]]
 set macro_lef_files [list \
   $sram_views/$sram_master.lef \
   $strip_views/$strip_master.lef]
@@ -80,6 +85,10 @@ set scan_enable_port scan_en
 set test_control_ports {scan_en test_mode}
 set scan_in_ports {scan_in[%s]}
 set scan_out_ports {scan_out[%s]}
+set strip_scan_chain_count 5
+set strip_scan_chain_length 919
+set lockup_latch_cell sky130_fd_sc_hd__dlxtn_1
+set synchronizer_first_stage_pattern {*first_stage_reg*}
 
 # The SRAM read capture flops take dout1 straight from the macro pins, half a
 # cycle after its falling-edge launch, so they get no scan mux.

@@ -1,7 +1,8 @@
 # SLOW AND FAST CORNERS
 # Stages from the clock tree on time the slow corner with the kit's max
 # extraction rules and the fast corner with its min rules. Hold is repaired
-# at both. Macros with one timing view use it at both corners.
+# at both. Macros with one timing view use it at both corners, unless the
+# setup lists the views per corner in macro_corner_liberty_files.
 set corner_views [dict create \
   slow [list $slow_liberty $extraction_rules_max] \
   fast [list $fast_liberty $extraction_rules_min]]
@@ -36,7 +37,11 @@ proc open_corner_stage {database {clock_tree_built 1}} {
   define_corners {*}[dict keys $::corner_views]
   dict for {corner views} $::corner_views {
     read_liberty -corner $corner [lindex $views 0]
-    foreach view $::macro_liberty_files {
+    set macro_views $::macro_liberty_files
+    if {[info exists ::macro_corner_liberty_files]} {
+      set macro_views [dict get $::macro_corner_liberty_files $corner]
+    }
+    foreach view $macro_views {
       read_liberty -corner $corner $view
     }
   }

@@ -1,3 +1,10 @@
+# A block whose chains run through hardened blocks stitches them in a script
+# of its own
+if {[file exists flow/$::env(BLOCK)/scan.tcl]} {
+  source flow/$::env(BLOCK)/scan.tcl
+  exit
+}
+
 source flow/lib/common.tcl
 source flow/lib/pdn.tcl
 

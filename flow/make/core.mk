@@ -13,12 +13,20 @@ $(SRAM_VIEWS) &: flow/lib/sram_views.tcl $(SRAM_KIT_DIR)/lef/$(SRAM_MASTER).lef 
 	tclsh flow/lib/sram_views.tcl $(SRAM_KIT_DIR) $(SRAM_MASTER) $(SRAM_CORNER) $(SRAM_VIEWS_DIR)
 
 # STRIP VIEWS
-# The abstract and the timing views of the placed strip, each written in
-# an openroad session of its own. The strip's database is only read here, so
-# a missing or older one is never rebuilt from this file.
+# The abstract and the timing views of the strip, each written in an openroad
+# session of its own. The top reads the routed strip's views. With
+# STRIP_VIEW_SOURCE=3_place.odb it reads those of the placed strip instead,
+# which is all that a run through the strip's placement leaves. The strip's
+# database is only read here, so a missing or older one is never rebuilt from
+# this file.
 STRIP_BUILD_DIR = build/correlator_strip
-STRIP_VIEW_SOURCE = 3_place.odb
+STRIP_VIEW_SOURCE ?= 6_final.odb
+ifeq ($(STRIP_VIEW_SOURCE),6_final.odb)
+STRIP_VIEWS_DIR = build/strip_views_final
+else
 STRIP_VIEWS_DIR = build/strip_views
+endif
+export STRIP_VIEWS_DIR
 STRIP_VIEW_INPUTS = $(STRIP_BUILD_DIR)/$(STRIP_VIEW_SOURCE) flow/lib/views.tcl flow/lib/common.tcl \
   flow/lib/checks.tcl flow/lib/sky130hd.tcl flow/correlator_strip/setup.tcl $(wildcard constraints/correlator_strip/*)
 STRIP_VIEW_ENVIRONMENT = BLOCK=correlator_strip BUILD_DIR=$(STRIP_BUILD_DIR) \
@@ -27,6 +35,8 @@ STRIP_VIEW_ENVIRONMENT = BLOCK=correlator_strip BUILD_DIR=$(STRIP_BUILD_DIR) \
 STRIP_VIEWS = $(STRIP_VIEWS_DIR)/correlator_strip.lef $(STRIP_VIEWS_DIR)/correlator_strip__ss_100C_1v60.lib \
   $(STRIP_VIEWS_DIR)/correlator_strip__tt_025C_1v80.lib $(STRIP_VIEWS_DIR)/correlator_strip__ff_n40C_1v95.lib
 
+# The strip's own make rules write its final views in the same folder
+ifneq ($(BLOCK),correlator_strip)
 $(STRIP_VIEWS_DIR)/correlator_strip.lef: $(STRIP_VIEW_INPUTS)
 	rm -f $@
 	mkdir -p $(STRIP_VIEWS_DIR)/logs
@@ -46,8 +56,9 @@ $(STRIP_VIEWS_DIR)/correlator_strip__ff_n40C_1v95.lib: $(STRIP_VIEW_INPUTS)
 	rm -f $@
 	mkdir -p $(STRIP_VIEWS_DIR)/logs
 	$(STRIP_VIEW_ENVIRONMENT) VIEW=fast $(OPENROAD) flow/lib/views.tcl 2>&1 | tee $(STRIP_VIEWS_DIR)/logs/fast.log
+endif
 
-.PHONY: core-views global_route congestion-image
+.PHONY: core-views global_route congestion-image eco clock-report core-route-image
 
 core-views: $(SRAM_VIEWS) $(STRIP_VIEWS)
 
@@ -59,6 +70,37 @@ $(BUILD_DIR)/1_synth.v $(BUILD_DIR)/2_floorplan.odb $(BUILD_DIR)/3_1_global_plac
   $(SRAM_VIEWS) $(STRIP_VIEWS)
 
 global_route: $(BUILD_DIR)/4_global_route.odb
+
+$(BUILD_DIR)/4_1_scan.odb: flow/correlator_core/scan.tcl
+$(BUILD_DIR)/4_cts.odb: flow/correlator_core/clock.tcl
+
+# The GDS takes each SRAM from the kit and each strip from its routed layout
+MACRO_LEFS = $(SRAM_VIEWS_DIR)/$(SRAM_MASTER).lef $(STRIP_VIEWS_DIR)/correlator_strip.lef
+MACRO_GDS = $(SRAM_KIT_DIR)/gds/$(SRAM_MASTER).gds $(STRIP_BUILD_DIR)/6_final.gds
+
+# ECO
+# A round on the routed database, written as 6_eco.odb, for violations that
+# routing leaves
+eco: $(BUILD_DIR)/6_eco.odb
+
+$(BUILD_DIR)/6_eco.odb: $(BUILD_DIR)/5_route.odb flow/correlator_core/eco.tcl $(STAGE_COMMON) flow/lib/corners.tcl
+	rm -f $@
+	$(OPENROAD) flow/correlator_core/eco.tcl 2>&1 | tee $(LOG_DIR)/6_eco.log
+
+# CLOCK TREE FIGURES
+clock-report: $(BUILD_DIR)/reports/6_final_clock_tree.rpt
+
+$(BUILD_DIR)/reports/6_final_clock_tree.rpt: $(BUILD_DIR)/6_final.odb flow/correlator_core/clock_report.tcl
+	rm -f $@
+	$(OPENROAD) flow/correlator_core/clock_report.tcl 2>&1 | tee $(LOG_DIR)/6_clock_report.log
+
+# LAYOUT PICTURE
+core-route-image: $(BUILD_DIR)/reports/route_core.png
+
+$(BUILD_DIR)/reports/route_core.png: $(BUILD_DIR)/6_final.gds flow/correlator_core/route_image.py
+	rm -f $@
+	klayout -zz -r flow/correlator_core/route_image.py \
+	  -rd gds_file=$< -rd image_file=$@ -rd image_width=1400
 
 $(BUILD_DIR)/4_global_route.odb: $(BUILD_DIR)/3_place.odb flow/correlator_core/global_route.tcl flow/correlator_core/reports.tcl \
   $(SRAM_VIEWS) $(STRIP_VIEWS) $(STAGE_COMMON)

@@ -29,13 +29,17 @@ $(FINAL_FILES) &: $(BUILD_DIR)/5_route.odb flow/lib/final.tcl $(BACK_END_COMMON)
 	rm -f $(FINAL_FILES)
 	$(OPENROAD) flow/lib/final.tcl 2>&1 | tee $(LOG_DIR)/6_final.log
 
-$(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_final.def flow/lib/stream.py
+# A level with macros names their abstracts and layouts in MACRO_LEFS and
+# MACRO_GDS.
+$(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_final.def flow/lib/stream.py $(MACRO_LEFS) $(MACRO_GDS)
 	rm -f $@
 	$(PYTHON_EXE) flow/lib/stream.py \
 	  --technology $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt \
 	  --lef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
 	  --lef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
+	  $(foreach lef,$(MACRO_LEFS),--lef $(lef)) \
 	  --gds $(FLOW_HOME)/platforms/sky130hd/gds/sky130_fd_sc_hd.gds \
+	  $(foreach gds,$(MACRO_GDS),--gds $(gds)) \
 	  --def $< --top $(BLOCK) --output $@ 2>&1 | tee $(LOG_DIR)/6_stream.log
 
 $(BUILD_DIR)/reports/route.png: $(BUILD_DIR)/6_final.def flow/lib/layout_image.py

@@ -29,9 +29,11 @@ test-strip:
 	  --block correlator_strip --odb build/correlator_strip/3_place.odb
 
 # CORE THROUGH PLACEMENT
+# CI routes nothing, so the top is placed against views of the placed strip
 test-core: test-strip
-	$(MAKE) place BLOCK=correlator_core THREADS=$(THREADS)
-	signoff run signoff/correlator_core.toml --early build/correlator_core/3_place.odb --out $(CI_DIR)/core_early
+	$(MAKE) place BLOCK=correlator_core STRIP_VIEW_SOURCE=3_place.odb THREADS=$(THREADS)
+	signoff run signoff/correlator_core.toml --early build/correlator_core/3_place.odb -D strip_views=build/strip_views \
+	  --out $(CI_DIR)/core_early
 	openroad -python -exit -no_splash -no_init scripts/check_floorplan.py -- \
 	  --block correlator_core --odb build/correlator_core/3_place.odb
 	bash tests/floorplan/run.sh
