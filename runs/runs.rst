@@ -100,3 +100,39 @@ top. A dash means the stage did not produce that figure.
      - 0
      - 227,815 (cells)
      - ``strip_route.rst``, ec8e6fe
+   * - Top, routed strip views
+     - placement
+     - 0.00, +0.78
+     - 0.00
+     - +0.38
+     - -
+     - -
+     - 3,434,619
+     - ``core_route.rst``, 1249dcd
+   * - Top, clock tree with repair
+     - clock tree
+     - -3.16 (lockup latch path), ``core_clk`` +0.12
+     - -3.16
+     - -0.25 (ff, lockup latch path)
+     - -
+     - -
+     - 3,447,459
+     - ``core_route.rst``, 1249dcd
+   * - Top, global route after the tree
+     - global route
+     - -1.85 (clock skew)
+     - -24.6
+     - -1.00
+     - 43
+     - -
+     - -
+     - ``core_route.rst``, 1249dcd
+   * - Top, detailed route trial with overflow allowed
+     - detailed route, stopped
+     - not timed
+     - -
+     - -
+     - 43 at global route
+     - 0 after the first pass, 13,647 in the pass after the diodes
+     - -
+     - ``core_route.rst``, 1249dcd
