@@ -153,10 +153,12 @@ has not been made yet is marked "not run yet".
        keep 1.07 ns of their 5.8 ns at ss, counted from the ``core_clk`` port, and
        need about 1.1 ns.
      - serious
-     - Not built yet, as the clock tree comes later. The rule is at most 4.2 ns of
-       insertion at the ``vis_*`` output flops at ss, with those flops at their
-       pins on the early side of the allowed skew.
-     - A project script after clock tree synthesis: not run yet
+     - The rule is at most 4.2 ns of insertion at the ``vis_*`` output flops at
+       ss, with those flops at their pins on the early side of the allowed skew.
+       The top's first clock tree gives them their own leaves.
+     - ``scripts/check_clocks.py`` on the routed top, not run yet. The first
+       tree put these flops at 4.19 ns on placement estimates
+       (``runs/core_route.rst``), with no margin.
    * - S4
      - CONTROL.enable written during MBIST could start a block on memory that the
        run never filled.

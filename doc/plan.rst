@@ -694,7 +694,18 @@ The project's own scripts cover the rest.
   checks failing on a bad input.
 - ``signoff run --early`` checks each level's constraints on the placed design.
 
-Still to be written are the scan shift simulation through every chain, flat timing
-across both levels, and a script after clock tree synthesis that measures insertion
-and skew over every flop and SRAM clock pin and holds the ``vis_*`` output flops to
-at most 4.2 ns of insertion at ss. Results of every run are recorded in ``runs/``.
+Four more scripts run on final netlists, outside CI, and each has a run of bad
+inputs under ``tests/``. They have run on the routed strip
+(``runs/strip_checks.rst``) and wait for the routed top.
+
+- ``scripts/check_scan.py`` traces every chain through the netlist, checks that
+  lengths are within 10% of each other and that a clock change passes a lockup
+  latch, and flushes every chain in Icarus.
+- ``scripts/check_clocks.py`` measures insertion and skew over every flop and SRAM
+  clock pin of ``core_clk`` across both levels, and holds the ``vis_*`` output
+  flops to at most 4.2 ns of insertion at ss.
+- ``scripts/flat_timing.py`` times both levels flat, by mode and corner, and
+  reports the stream paths between strips by name.
+- ``scripts/check_ir.py`` holds the sum of the levels' IR drop figures to 3%.
+
+Results of every run are recorded in ``runs/``.

@@ -14,8 +14,9 @@ in sky130hd at 80 MHz.
 
 The design is not signed off. Both levels are synthesized and placed at full
 size at 80 MHz. The strip partition is routed and gives SIGNOFF PASS on its
-own. The top's scan stitching, clock tree, routing and sign-off run are the
-next work, and so are the project's checks across both levels.
+own. The top has its scan chains and a first clock tree, but its global route
+after the tree overflows and the tree misses the skew limit, so the top has no
+GDS and no sign-off run yet.
 
 ## Targets and results
 
@@ -38,11 +39,13 @@ typical-only model, so both are estimates.
 | Mutants caught, all and control | bars of the sign-off | core 29 of 30 and 20 of 20, strip 30 of 30 and 20 of 20 | `signoff --only mutants` on each level | 5b44f79 |
 | Line and branch coverage | 90% | core 98.6% and 97.9%, strip 100% and 100% | `signoff --only coverage` on each level | 5b44f79 |
 | Strip sign-off | SIGNOFF PASS | SIGNOFF PASS, setup +1.963 ns, hold +0.071 ns at ff | runs/strip_route.rst | 25583c1 |
-| Clock insertion delay | at most 6.0 ns | not measured yet | | |
-| Clock skew | at most 0.8 ns | not measured yet | | |
-| Static IR drop | within 3% per rail | not measured yet | | |
-| Scan chains | 20, lengths within 10% | not stitched yet | | |
-| Hold at ss and ff | met | not measured with a clock tree yet | | |
+| Strip clock insertion and skew at ss | share of 6.0 ns and 0.8 ns | 2.44 ns mean, 0.32 ns skew | runs/strip_checks.rst | 39c6d79 |
+| Clock insertion delay across both levels | at most 6.0 ns | not met on the top's first tree: the latest sink passes 6.0 ns on global routes (estimate) | runs/core_route.rst | 1249dcd |
+| Clock skew across both levels | at most 0.8 ns | not met on the top's first tree: about 1.2 ns on placement estimates | runs/core_route.rst | 1249dcd |
+| `vis_*` output flop insertion at ss | at most 4.2 ns | 4.19 ns on placement estimates | runs/core_route.rst | 1249dcd |
+| Scan chains | 20, lengths within 10% | 20 chains of 1,068 to 1,069 flops (0.09%), flushed on the clock-tree netlist | runs/core_route.rst | 1249dcd |
+| Hold at ss and ff, strip | met | +0.071 ns at ff | runs/strip_route.rst | 25583c1 |
+| Static IR drop | within 3% per rail | strip 0.009% with ideal supplies at its pins; top not run | runs/strip_route.rst | 25583c1 |
 
 ## Closed and open
 
@@ -53,12 +56,18 @@ the full RTL, the self-checking bench with mutants, the constraints for the
 
 Open, each also listed where the sign-off or the bench reads it:
 
-- The top is placed and globally routed only. Its scan chains, clock tree,
-  routing, GDS and sign-off run are not done yet, so clock insertion, skew,
-  IR drop, hold and the 20 chains are not measured at the top.
-- The project's scripts for the scan shift simulation, chain lengths, clock
-  insertion and skew across both levels, flat timing and the IR share are not
-  in the repository yet.
+- The top's global route after the clock tree overflows 43 tracks, mostly on
+  met4 in the two columns where the vertical clock lines stack, and the top
+  stage stops there (runs/core_route.rst). The clock branches of the SRAM
+  block arrive about 1.5 ns late on global routes, which gives the setup
+  misses there and passes the 6.0 ns insertion limit.
+- The lockup latch paths between `core_clk` and `ring_clk` are timed in the
+  functional modes (-3.16 ns setup at the clock-tree stage). They need a
+  constraint with a written reason, which can only match once the latches
+  exist.
+- The project's checks across both levels (scan flush, clock insertion and
+  skew, flat timing, IR split) have run on the strip only
+  (runs/strip_checks.rst).
 - Seven pins of the placed top are over the slew limit and two over their
   capacitance limit (runs/core_place.rst), left for repair after the tree.
 - The strip's clock skew of 0.32 ns is just over the plan's 0.3 ns share, and
