@@ -54,7 +54,7 @@ table in doc/design_review.rst), the reference model and its directed cases,
 the full RTL, the self-checking bench with mutants, the constraints for the
 `func`, `shift` and `mbist` modes, and placement of both levels at 80 MHz.
 
-Open, each also listed where the sign-off or the bench reads it:
+Open, each also listed in tb/pending, the project's one list of open items:
 
 - The top's global route after the clock tree overflows 43 tracks, mostly on
   met4 in the two columns where the vertical clock lines stack, and the top
