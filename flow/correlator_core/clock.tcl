@@ -410,13 +410,14 @@ clock_tree_synthesis -root_buf ${cell_library}__clkbuf_16 -buf_list $clock_buffe
 # the v8 trial one net of the channel 3 tree drove 14 aligner registers over
 # 416 x 142 um, 192 ps of slew at tt, and such registers came a level early
 # (dump_shift[2]_reg in every trial). Where the registers on such a net
-# spread over more than leaf_span, they get a leaf buffer for each leaf_span
-# square, at their middle. Doing so on every net above the leaves put 136
-# buffers in and made four branches up to 0.33 ns later, and doing so on
-# every net wider than leaf_span put 273 in and spread the branches by up to
-# 0.5 ns, both on placement estimates (v9 trial).
+# spread over more than leaf_span, they are split by leaf_span square: the
+# square nearest the net's driver stays on it, and each other square gets a
+# copy of the driver at its registers' middle, fed from the driver's own
+# input, so that no register is clocked a level deeper than the tree built
+# it. A leaf buffer below the driver for each square (4bf61f6, v9 trial) put
+# 69 buffers in and made the channel 3 tree the latest branch at 4.819 ns
+# extracted, against 4.381 ns without them (v8 trial).
 set leaf_span 100.0
-set leaf_buffer ${cell_library}__clkbuf_4
 set leaf_index 0
 foreach net [$block_db getNets] {
   if {[$net getSigType] ne "CLOCK"} {
@@ -448,13 +449,29 @@ foreach net [$block_db getNets] {
     lassign [pin_point $pin] x y
     dict lappend runs "[expr {int(floor($x / $leaf_span))}] [expr {int(floor($y / $leaf_span))}]" $pin
   }
-  foreach run [dict values $runs] {
+  lassign [pin_point [$driver findITerm X]] driver_x driver_y
+  set kept ""
+  set kept_distance ""
+  dict for {square run} $runs {
     lassign [sink_centre $run] run_x run_y
-    move_pins $run [clock_buffer_at clock_leaf_$leaf_index $run_x $run_y $net $leaf_buffer]
+    set distance [expr {abs($run_x - $driver_x) + abs($run_y - $driver_y)}]
+    if {$kept eq "" || $distance < $kept_distance} {
+      set kept $square
+      set kept_distance $distance
+    }
+  }
+  set input_net [[$driver findITerm A] getNet]
+  set master [[$driver getMaster] getName]
+  dict for {square run} $runs {
+    if {$square eq $kept} {
+      continue
+    }
+    lassign [sink_centre $run] run_x run_y
+    move_pins $run [clock_buffer_at clock_split_$leaf_index $run_x $run_y $input_net $master]
     incr leaf_index
   }
 }
-utl::info FLW 128 "$leaf_index leaf buffers for registers spread above the leaves"
+utl::info FLW 128 "$leaf_index copies of tree buffers for registers spread above the leaves"
 
 join_regions [lmap instance [$block_db getInsts] {expr {[dict exists $existing_instances $instance] ? [continue] : $instance}}]
 set_propagated_clock [all_clocks]

@@ -258,8 +258,11 @@ foreach port $test_control_ports {
 }
 # The margin covers the arrivals that move once the round's own wires are
 # extracted: at the v8 trial 33 endpoints at ff missed hold by up to
-# 0.035 ns after a round that repaired to 0.05 ns.
-set hold_margin 0.1
+# 0.035 ns after a round that repaired to 0.05 ns, and at the v8b trial a
+# register pair between the north and east upper branches, repaired to
+# 0.100 ns, came out at -0.007 ns at ff, its capture branch's new delay
+# estimated from placement.
+set hold_margin 0.2
 repair_timing -hold -hold_margin $hold_margin
 read_mode_constraints $placement_mode
 connect_supplies
@@ -299,6 +302,48 @@ foreach instance [$block_db getInsts] {
     }
   }
 }
+# DIODES LEFT BEHIND
+# A repair that splits a net leaves the net's antenna diodes where they were,
+# on whichever part keeps them. At the v8b trial 19 diodes put for other
+# sinks stayed on a net that then drove one gate 270 um away, so its route
+# ran to 3.3 mm (591 fF, 3.1 ns of slew at ss). A diode on a net that is
+# routed again, and that stands more than diode_reach from every other
+# input pin of its net, is removed; the antenna rounds below put back what
+# the new routes need.
+set diode_reach 25.0
+set stale_diodes {}
+foreach net [dict keys $touched] {
+  set diodes {}
+  set sinks {}
+  foreach pin [$net getITerms] {
+    if {[string match *diode* [[[$pin getInst] getMaster] getName]]} {
+      lappend diodes [$pin getInst]
+    } elseif {[$pin isInputSignal]} {
+      set box [$pin getBBox]
+      lappend sinks [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+        [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+    }
+  }
+  foreach diode $diodes {
+    lassign [$diode getLocation] x y
+    set x [ord::dbu_to_microns $x]
+    set y [ord::dbu_to_microns $y]
+    set near 0
+    foreach sink $sinks {
+      if {abs([lindex $sink 0] - $x) + abs([lindex $sink 1] - $y) <= $diode_reach} {
+        set near 1
+        break
+      }
+    }
+    if {!$near} {
+      lappend stale_diodes $diode
+    }
+  }
+}
+foreach diode $stale_diodes {
+  odb::dbInst_destroy $diode
+}
+utl::info FLW 131 "[llength $stale_diodes] antenna diodes removed from re-routed nets, each over $diode_reach um from the other input pins of its net"
 foreach net [dict keys $touched] {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
