@@ -38,20 +38,37 @@ detailed_placement
 # its overflow on its own, this incremental route ran for over 45 minutes on
 # one core in the build of ed3dd77, in the west band beside the west upper
 # tree's root, where a full route takes a few minutes.
-set repair_congestion $reports_dir/5_1_grt_congestion_repair.rpt
-file delete -force $repair_congestion
-global_route -end_incremental -allow_congestion -congestion_report_file $repair_congestion
+# Each route's overflow is read from the router's own congestion table in
+# its output. The congestion report files of 785b39a are not written by an
+# incremental route, so the count read 0 while the antenna rounds of the v9
+# and v10 trials ended with 19 and 20 overflowed gcells, and nets there
+# took detours: one 53 um net ran 1.4 mm west (739 fF, -30.7 ns at ss).
+proc routed_overflow {label script} {
+  utl::teeStringBegin
+  uplevel 1 $script
+  set output [utl::teeStringEnd]
+  set totals [regexp -all -line -inline {^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)\s*$} $output]
+  if {[llength $totals] == 0} {
+    utl::error FLW 77 "$label: no congestion table in the global router's output"
+  }
+  set overflow [lindex $totals end]
+  utl::info FLW 78 "$label: $overflow overflowed gcells"
+  return $overflow
+}
+set overflowed [routed_overflow "repair route" {
+  global_route -end_incremental -allow_congestion -verbose
+}]
 
 # ANTENNAS
 # Each round places its diodes and routes the changed nets incrementally. On
 # the top, a round's diodes crowded an SRAM channel once and the stage stopped
 # with GRT-0232 after its last round, so the rounds may end with congested
 # gcells.
-set antenna_congestion $reports_dir/5_1_grt_congestion_antennas.rpt
-file delete -force $antenna_congestion
 repair_antennas -iterations 5 -ratio_margin 30 -allow_congestion
 global_route -start_incremental
-global_route -end_incremental -allow_congestion -verbose -congestion_report_file $antenna_congestion
+incr overflowed [routed_overflow "antenna route" {
+  global_route -end_incremental -allow_congestion -verbose
+}]
 
 # At the top, the incremental routes of 1,500 diodes once ended with 11
 # overflowed gcells (adb8017), which they cannot clear without moving other
@@ -59,22 +76,31 @@ global_route -end_incremental -allow_congestion -verbose -congestion_report_file
 # and the stage stops on any overflow that is left. The new routes bring back
 # antenna violations that the diodes had mended, and jumpers mend what they
 # can of them.
-set overflowed 0
-foreach report [list $repair_congestion $antenna_congestion] {
-  if {[file exists $report]} {
-    set handle [open $report]
-    incr overflowed [regexp -all {overflow:\d+} [read $handle]]
-    close $handle
-  }
-}
 utl::info FLW 76 "$overflowed gcells overflowed after the repair or the antenna rounds"
 if {$overflowed > 0} {
-  global_route -congestion_iterations 100 -verbose \
-    -congestion_report_file $reports_dir/5_1_grt_congestion_reroute.rpt
+  set left [routed_overflow "full route" {
+    global_route -congestion_iterations 100 -verbose -allow_congestion \
+      -congestion_report_file $reports_dir/5_1_grt_congestion_reroute.rpt
+  }]
+  if {$left > 0} {
+    utl::error FLW 79 "$left gcells overflowed after every net was routed again"
+  }
   repair_antennas -iterations 3 -ratio_margin 30 -jumper_only
   global_route -start_incremental
-  global_route -end_incremental -verbose \
-    -congestion_report_file $reports_dir/5_1_grt_congestion_jumpers.rpt
+  set left [routed_overflow "jumper route" {
+    global_route -end_incremental -allow_congestion -verbose \
+      -congestion_report_file $reports_dir/5_1_grt_congestion_jumpers.rpt
+  }]
+  # Jumpers that crowd a gcell are given up for one more full route, and the
+  # detailed router's diode rounds mend what they mended.
+  if {$left > 0} {
+    set left [routed_overflow "full route after the jumpers" {
+      global_route -congestion_iterations 100 -verbose -allow_congestion
+    }]
+    if {$left > 0} {
+      utl::error FLW 79 "$left gcells overflowed after every net was routed again"
+    }
+  }
 }
 check_placement -verbose
 check_antennas -report_file $reports_dir/5_1_grt_antennas.rpt
