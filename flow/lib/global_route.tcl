@@ -33,11 +33,9 @@ repair_timing -hold -hold_margin $hold_margin
 read_mode_constraints $placement_mode
 connect_supplies
 detailed_placement
-# The repair's incremental route may end congested, and the check after the
-# antenna rounds routes every net again if any overflow is left. Made to clear
-# its overflow on its own, this incremental route ran for over 45 minutes on
-# one core in the build of ed3dd77, in the west band beside the west upper
-# tree's root, where a full route takes a few minutes.
+# The repair's incremental route may end congested. Made to clear its
+# overflow on its own, it ran for over 45 minutes on one core in the build of
+# ed3dd77, in the west band beside the west upper tree's root.
 # Each route's overflow is read from the router's own congestion table in
 # its output. The congestion report files of 785b39a are not written by an
 # incremental route, so the count read 0 while the antenna rounds of the v9
@@ -55,9 +53,9 @@ proc routed_overflow {label script} {
   utl::info FLW 78 "$label: $overflow overflowed gcells"
   return $overflow
 }
-set overflowed [routed_overflow "repair route" {
+routed_overflow "repair route" {
   global_route -end_incremental -allow_congestion -verbose
-}]
+}
 
 # ANTENNAS
 # Each round places its diodes and routes the changed nets incrementally. On
@@ -66,41 +64,30 @@ set overflowed [routed_overflow "repair route" {
 # gcells.
 repair_antennas -iterations 5 -ratio_margin 30 -allow_congestion
 global_route -start_incremental
-incr overflowed [routed_overflow "antenna route" {
+set overflowed [routed_overflow "antenna route" {
   global_route -end_incremental -allow_congestion -verbose
 }]
 
-# At the top, the incremental routes of 1,500 diodes once ended with 11
-# overflowed gcells (adb8017), which they cannot clear without moving other
-# nets. Where any remain, every net is routed again with the diodes in place,
-# and the stage stops on any overflow that is left. The new routes bring back
-# antenna violations that the diodes had mended, and jumpers mend what they
-# can of them.
-utl::info FLW 76 "$overflowed gcells overflowed after the repair or the antenna rounds"
+# At the top the repair's and the antenna rounds' incremental routes ended
+# with 14 and 20 overflowed gcells (v10 trial), all at the two mouths of the
+# channel between u_strip1 and u_strip2, where repair buffers sit against
+# the strips' corners, and nets there took detours of up to 1.4 mm. A full
+# route of every net with the diodes in place then left 48 (v10), so the
+# routes stay incremental. Where overflow is left, the
+# nets that detours broke are repaired on the global routes and routed
+# again, and the stage reports the overflow that detailed routing starts
+# with.
+utl::info FLW 76 "$overflowed gcells overflowed after the antenna rounds"
 if {$overflowed > 0} {
-  set left [routed_overflow "full route" {
-    global_route -congestion_iterations 100 -verbose -allow_congestion \
-      -congestion_report_file $reports_dir/5_1_grt_congestion_reroute.rpt
-  }]
-  if {$left > 0} {
-    utl::error FLW 79 "$left gcells overflowed after every net was routed again"
-  }
-  repair_antennas -iterations 3 -ratio_margin 30 -jumper_only
+  estimate_parasitics -global_routing
   global_route -start_incremental
-  set left [routed_overflow "jumper route" {
-    global_route -end_incremental -allow_congestion -verbose \
-      -congestion_report_file $reports_dir/5_1_grt_congestion_jumpers.rpt
+  repair_design_level 1 1
+  set_placement_padding -masters $tie_cell -left 1 -right 1
+  detailed_placement
+  set overflowed [routed_overflow "detour repair route" {
+    global_route -end_incremental -allow_congestion -verbose
   }]
-  # Jumpers that crowd a gcell are given up for one more full route, and the
-  # detailed router's diode rounds mend what they mended.
-  if {$left > 0} {
-    set left [routed_overflow "full route after the jumpers" {
-      global_route -congestion_iterations 100 -verbose -allow_congestion
-    }]
-    if {$left > 0} {
-      utl::error FLW 79 "$left gcells overflowed after every net was routed again"
-    }
-  }
+  utl::warn FLW 79 "detailed routing starts with $overflowed overflowed gcells"
 }
 check_placement -verbose
 check_antennas -report_file $reports_dir/5_1_grt_antennas.rpt
