@@ -72,21 +72,13 @@ set overflowed [routed_overflow "antenna route" {
 # with 14 and 20 overflowed gcells (v10 trial), all at the two mouths of the
 # channel between u_strip1 and u_strip2, where repair buffers sit against
 # the strips' corners, and nets there took detours of up to 1.4 mm. A full
-# route of every net with the diodes in place then left 48 (v10), so the
-# routes stay incremental. Where overflow is left, the
-# nets that detours broke are repaired on the global routes and routed
-# again, and the stage reports the overflow that detailed routing starts
-# with.
+# route of every net with the diodes in place then left 48 (v10), and a
+# repair of the detoured nets followed by another incremental route stopped
+# with GRT-0232 (v10), so the routes stay incremental, the stage reports the
+# overflow that detailed routing starts with, and the ECO round repairs the
+# detoured nets on their extraction.
 utl::info FLW 76 "$overflowed gcells overflowed after the antenna rounds"
 if {$overflowed > 0} {
-  estimate_parasitics -global_routing
-  global_route -start_incremental
-  repair_design_level 1 1
-  set_placement_padding -masters $tie_cell -left 1 -right 1
-  detailed_placement
-  set overflowed [routed_overflow "detour repair route" {
-    global_route -end_incremental -allow_congestion -verbose
-  }]
   utl::warn FLW 79 "detailed routing starts with $overflowed overflowed gcells"
 }
 check_placement -verbose
