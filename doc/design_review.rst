@@ -188,8 +188,10 @@ has not been made yet is marked "not run yet".
        along the channel, and the block's other registers have one tree per channel.
      - ``signoff run`` (clocks check) on the closure trials, ``runs/core_closure.rst``:
        192 ps on 18 pins in v8b, all on one net that the tree builder hung above the
-       leaves; 4bf61f6 gives such registers leaf buffers (trial v9, unfinished). Open, in
-       ``signoff/pending``, until the one build of the closure flow passes.
+       leaves. 4bf61f6 gave such registers leaf buffers, which made a channel branch
+       the latest (trial v9); 03ce702 gives them copies of their tree buffer at the
+       same depth (trial v10, tree step only). Open, in ``signoff/pending``, until the
+       one build of the closure flow passes.
    * - C2
      - Clock skew across both levels 0.892 ns at ss against 0.8 ns (adb8017), from
        an early MBIST flop of station 6 to a late flop of station 2, both in trees
@@ -208,17 +210,20 @@ has not been made yet is marked "not run yet".
      - Repair at global route to half of each limit, and the ECO round repairs to
        the same margins on the extracted wires.
      - ``signoff run`` (electrical check) on trial v8b: 34 slew and 4 capacitance
-       misses at ss, on nets that later diode rounds load. Open in
-       ``signoff/pending``.
+       misses at ss, the worst on a net whose diodes the ECO's repair had left 110
+       to 130 um beyond its one gate (3.3 mm of route); 03ce702 removes such diodes,
+       not yet run. Open in ``signoff/pending``.
    * - C4
      - The antenna rounds at global route ended with 11 overflowed gcells
        (6cb265c), so detailed routing started with overflow.
      - minor
-     - The stage counts the overflowed gcells after the rounds and routes every net
-       again only where some are left, stopping on any that remain.
-     - FLW-0076 in the global route logs of trials v7, v8 and v9: no overflow. The
-       repair's own incremental route stalled in the build of ed3dd77, and the
-       change of 785b39a has not run yet (``core_global_route_overflow``).
+     - The stage reads each route's overflow from the router's congestion table and
+       stops if it is missing (34006d6), and reports the overflow that detailed
+       routing starts with (2fc2a1c).
+     - The router's tables in trials v7 and v8: no overflow; v9 19 and v10 20
+       gcells, at the mouths of the channel between two strips, with detours that
+       the ECO repairs. A full route (48) and a repair of the detours (GRT-0232)
+       failed on v10. Open (``core_global_route_overflow``).
    * - C5
      - The ECO round on the routed top did not converge: 422 buffers for the wire
        bound, 107 antenna nets, and 9,039 routing violations after 205 diodes.
@@ -227,7 +232,8 @@ has not been made yet is marked "not run yet".
        rounds of diodes, and the final stage reads the round's database.
      - ``runs/core_closure.rst`` (six attempts): in v8 and v8b detailed routing
        reaches 0 after the round and after each diode round; one antenna net and 3
-       hold misses of up to 0.007 ns at ff remain (``core_eco_round``).
+       hold misses of up to 0.007 ns at ff remain (``core_eco_round``); the hold
+       margin of 0.2 ns of 03ce702 has not run.
    * - C6
      - The SRAM half-cycle read path was only known at placement (+5.17 ns for
        station 6).
@@ -250,8 +256,8 @@ has not been made yet is marked "not run yet".
      - Hold margins: +0.071 ns at ff in the strip under its flow's 0.08 ns repair
        margin at the clock tree, and +0.007 ns at ff at the top.
      - minor
-     - The ECO round repairs hold on the extracted top to 0.05 ns. The strip keeps
-       its flow; the margin it reaches is recorded.
+     - The ECO round repairs hold on the extracted top, to 0.1 ns at 4bf61f6 and to
+       0.2 ns at 03ce702. The strip keeps its flow; the margin it reaches is recorded.
      - ``signoff run`` on the strip rebuilt at 8a241ac (+0.071 ns at ff, the 0.05 ns
        margin reached, the 0.08 ns one not) and on trial v8b (-0.007 ns at ff after
        a round to 0.1 ns), ``runs/core_closure.rst``. Open at the top.
@@ -260,8 +266,10 @@ has not been made yet is marked "not run yet".
      - minor
      - ``make signoff`` from a clean checkout of ed3dd77 builds both levels, their
        hand-off views and sign-off runs, and the project's checks.
-     - ``runs/core_closure.rst`` (one build): the strip came out bit for bit with
-       SIGNOFF PASS; the top stopped in global route. Open (``one_build``).
+     - ``runs/core_closure.rst`` (one build): at ed3dd77 the strip came out bit for
+       bit with SIGNOFF PASS and the top stopped in global route; the builds of four
+       later commits were stopped or not read (section "One build"). Open
+       (``one_build``).
    * - C10
      - The timing views of both levels were written with no wire parasitics: the
        extraction stayed in the database and was never read back, so the strip's

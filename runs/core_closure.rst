@@ -6,10 +6,12 @@ This record covers the closure work on the top after the sign-off of adb8017
 adb8017 (its scan database, copied, with the strip rebuilt at 8a241ac and its
 views read back with their extraction) decided the flow: v7 and v8 from the
 clock tree to the ECO round, v8b (the ECO of 4bf61f6 on the route of v8) and
-v9 (the flow of 4bf61f6 from the clock tree to the final stage). The flow at
-ed3dd77 was also started in one ``make signoff`` from a clean checkout, with
-``THREADS=8`` (section "One build"). Figures are at ss_100C_1v60 unless a
-corner is named, and arrivals are clock arrivals at the register pins.
+v9 (the flow of 4bf61f6 from the clock tree to the final stage), and v10 (the
+clock tree of 03ce702 and the global route stages of 34006d6 to 2fc2a1c, from
+v9's scan database). The flow at ed3dd77, 03ce702, 34006d6 and 91bf92a was
+also started in ``make signoff`` from clean checkouts (section "One build").
+Figures are at ss_100C_1v60 unless a corner is named, and arrivals are clock
+arrivals at the register pins.
 
 Clock pin slew in the SRAM block
 --------------------------------
@@ -99,11 +101,30 @@ capacitance misses in v8, 84 buffers and 76 resized cells.
 Global route overflow
 ---------------------
 
-With the margins, the antenna rounds at global route ended with no overflow
-in v7, v8 and the one build (FLW-0076, "0 gcells overflowed"). The stage now
-routes every net again only where overflow is left. Forced once in v7, that
-reroute cleared nothing that needed it and brought back 509 antenna
-violations, of which jumpers mended 238, so it stays a fallback.
+The router's final congestion table after the antenna rounds read no
+overflow in v7 and v8. In v9 it read 19 overflowed gcells, but the stage's
+own count (FLW-0076) said 0: it read the congestion report files, which an
+incremental route does not write. The earlier record of v9 as free of
+overflow was taken from that count and was wrong. In v10 (34006d6) the
+repair's incremental route ended with 14 and the antenna rounds' with 20, all
+in gcells over the corners of ``u_strip1`` and ``u_strip2`` at the two mouths
+of the channel between them (x 2,539 to 2,588 um and 1,269 to 1,283 um, y 938
+to 1,007 um), where the repair's buffers sit. Nets there took detours: one
+53 um net from ``_3963_`` (``a222oi_1``) ran 1.4 mm west in the global route,
+739 fF and 37 ns of slew at ss, and the global route report of v10 read
+-30.7 ns of setup at ss (v9 -33.5 ns; v8 +0.12 ns).
+
+The stage now reads each route's overflow from the router's own congestion
+table in its output, and stops if the table is missing (34006d6). Two ways out
+were tried on v10 and failed: a full route of every net with the diodes in
+place left 48 overflowed gcells (34006d6), and a repair of the detoured nets
+on the global routes followed by another incremental route stopped with
+GRT-0232 (91bf92a). At 2fc2a1c the stage reports the overflow that detailed
+routing starts with (FLW-0079) and leaves the detoured nets to the ECO round,
+which repairs them on their extraction. The cause, the repair's buffers at the
+strips' corners in the channel mouths, is not removed: placement blockages
+there that hold against legalization, not only against global placement, are
+the next step.
 
 ECO round
 ---------
@@ -167,9 +188,19 @@ global route the repair found 672 slew and 98 capacitance misses against the
 margins and put in 1,287 buffers and 36 hold buffers, and the incremental
 route that followed, made to clear its overflow on its own, ran for over 45
 minutes on one core, in the west band beside the west upper tree's root. The
-build was stopped there. That route may now end congested, and a full route
-clears what is left (785b39a, not yet run). The one build of the closure flow
-is still to be made.
+build was stopped there.
+
+In the next session ``make signoff`` was started from clean checkouts of
+03ce702 and 34006d6 (``THREADS=8``), each stopped in the strip's stages once
+trial v10 showed that the global route stage of its commit would fail or
+mislead at the top (section "Global route overflow"). The build of 91bf92a
+(``THREADS=8``) had built the top to its clock tree by 11:47; its folder was
+cleared for the next build before its log was read, so where it ended is not
+known, though v10 stopped with GRT-0232 in the same stage of the same commit.
+The build of 2fc2a1c (``THREADS=12``) was stopped in the strip's stages, since
+too little of the session was left for the top to finish, and v10 was given
+the cores. No build of one commit reached the top's detailed route, and the
+one build of the closure flow is still to be made.
 
 SRAM read path
 --------------
@@ -192,7 +223,12 @@ is reached and the first is not. The top repaired to 0.05 ns at global route and
 read +0.007 ns at ff at adb8017. The ECO round now repairs on the extraction, to
 0.05 ns in v8 (-0.035 ns at ff at sign-off, 33 endpoints) and to 0.1 ns in v8b
 (-0.007 ns, 3 endpoints): the clock delays that the round adds move once their
-own wires are extracted, so the margin it aims at is not reached.
+own wires are extracted, so the margin it aims at is not reached. In v8b the
+three misses are one register pair across two branches,
+``u_feeder.g_north[8].data[59]_reg`` (north) to ``g_north[9].data[59]_reg``
+(east upper, behind one of the round's delays), a direct Q to D path that the
+round had left at +0.100 ns and that came out at -0.007 ns at ff. 03ce702
+repairs to 0.2 ns; it has not run.
 
 Results
 -------
@@ -254,7 +290,16 @@ on the branch report), and the earliest an SRAM write-address register of
 station 5 at 3.978 ns. The 18 clock pins over 150 ps are all on one net of
 the channel 3 tree, from a buffer above the leaves to 14 aligner registers
 over 416 x 142 um. The slew misses at ss sit on a few nets that diodes load,
-the worst from the repair buffer ``wire5310`` with 19 diodes on it.
+the worst from the repair buffer ``wire5310`` with 19 diodes on it. That net
+drives one gate, ``_4049_/B1``, 270 um from the buffer, and its route in the
+final DEF is 3,291 um long (2,360 um of it on met1): 18 of its 19 diodes
+stand 110 to 130 um beyond the gate, where sinks that the ECO's repair moved
+to new buffers had been. The repair splits a net and leaves its diodes on
+whichever part keeps them. 03ce702 removes, on each net that the ECO routes
+again, the diodes that stand more than 25 um from every other input pin of
+the net, and the diode rounds put back what the new routes need; read on the
+final database of v8b, the rule takes 18 of the 19 diodes of that net and
+none of the one diode of ``_5901_``'s net. It has not run in an ECO round.
 
 Trial v9, the flow of 4bf61f6 from the clock tree, did not reach its final
 stage before the stop. On the extraction of its route, before the ECO's delays
@@ -262,8 +307,39 @@ stage before the stop. On the extraction of its route, before the ECO's delays
 4.830 ns in v8, under the goal of 4.384 ns. The leaf buffers for registers
 spread above the leaves (69 of them) made the SRAM block's channel 3 branch the
 latest instead, at 4.819 ns, and left the ``vis_*`` flops at 3.942 ns, so that
-pass trades the clock slew of one net for skew; it is to be narrowed to the
-nets that break the slew limit.
+pass trades the clock slew of one net for skew.
+
+In place of a leaf buffer below the tree's buffer, 03ce702 splits such a net
+by 100 um square: the square nearest the buffer stays on it, and each other
+square gets a copy of the buffer at its registers' middle, fed from the
+buffer's own input, so that no register is clocked a level deeper than the
+tree built it. On placement estimates in the tree step of v10 (42 copies;
+``4_cts_balance.rpt``) the channel branches spread, earliest to latest:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Branch
+     - v9, leaf buffers (ns)
+     - v10, copies (ns)
+   * - channel_0
+     - 3.844 to 4.219
+     - 3.997 to 4.113
+   * - channel_1
+     - 4.362 to 4.520
+     - 4.319 to 4.385
+   * - channel_3
+     - 4.301 to 4.612
+     - 4.402 to 4.552
+   * - channel_4
+     - 4.454 to 4.854
+     - 4.458 to 4.593
+   * - east_lower
+     - 3.893 to 4.219
+     - 3.893 to 3.955
+
+v10 was not routed with this tree before the stop, so its clock pin slew at tt
+and its extracted arrivals are not known.
 
 What was not checked
 --------------------
@@ -271,8 +347,10 @@ What was not checked
 - The trials started from the placement of adb8017, not from their own, so
   only the one build shows the flow from synthesis.
 - The v7 runs after its first ECO attempt and the round on adb8017's routed
-  database were stopped before they ended, as the table says, and v9 had not
-  finished its ECO round at the stop.
+  database were stopped before they ended, as the table says, v9 had not
+  finished its ECO round at the stop, and v10 had not finished its routing.
 - drc and lvs were not run on the trials, nor power, IR or the gate-level
   bench.
-- The change of 785b39a to the global route stage has not run.
+- The global route changes of 34006d6, 91bf92a and 2fc2a1c ran on v10 only,
+  and the clock tree split of 03ce702 and the ECO's diode removal and 0.2 ns
+  hold margin have not run to a routed, extracted top.

@@ -217,3 +217,39 @@ top. A dash means the stage did not produce that figure.
      - 0
      - 186,246 (cells)
      - ``core_closure.rst``, 4bf61f6 on the placement of adb8017
+   * - Top, trial v9: flow of 4bf61f6 from the clock tree
+     - detailed route; ECO round converging (17 violations after 30 passes) at the stop
+     - -33.51 (global route, ss)
+     - -116.99
+     - +0.01 (global route)
+     - 19 (the stage's own count read 0)
+     - -
+     - -
+     - ``core_closure.rst``, 4bf61f6 on the placement of adb8017
+   * - Top, trial v10: clock tree of 03ce702, global route of 03ce702
+     - detailed route, stopped
+     - -30.72 (global route, ss)
+     - -60.63
+     - +0.01 (global route)
+     - 20 (the stage's own count read 0)
+     - -
+     - -
+     - ``core_closure.rst``, 03ce702 from the scan database of v9
+   * - Top, trial v10: global route of 34006d6
+     - global route, stopped by the stage: a full route left 48 overflowed gcells
+     - -
+     - -
+     - -
+     - 48
+     - -
+     - -
+     - ``core_closure.rst``, 34006d6
+   * - Top, trial v10: global route of 91bf92a
+     - global route, GRT-0232 in the incremental route after the detour repair
+     - -
+     - -
+     - -
+     - 20 before it
+     - -
+     - -
+     - ``core_closure.rst``, 91bf92a

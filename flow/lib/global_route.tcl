@@ -1,6 +1,7 @@
 source flow/lib/common.tcl
 source flow/lib/pdn.tcl
 source flow/lib/corners.tcl
+source flow/lib/overflow.tcl
 
 open_corner_stage 4_cts.odb
 
@@ -41,18 +42,6 @@ detailed_placement
 # incremental route, so the count read 0 while the antenna rounds of the v9
 # and v10 trials ended with 19 and 20 overflowed gcells, and nets there
 # took detours: one 53 um net ran 1.4 mm west (739 fF, -30.7 ns at ss).
-proc routed_overflow {label script} {
-  utl::teeStringBegin
-  uplevel 1 $script
-  set output [utl::teeStringEnd]
-  set totals [regexp -all -line -inline {^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)\s*$} $output]
-  if {[llength $totals] == 0} {
-    utl::error FLW 77 "$label: no congestion table in the global router's output"
-  }
-  set overflow [lindex $totals end]
-  utl::info FLW 78 "$label: $overflow overflowed gcells"
-  return $overflow
-}
 routed_overflow "repair route" {
   global_route -end_incremental -allow_congestion -verbose
 }

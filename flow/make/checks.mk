@@ -44,4 +44,5 @@ test-checks:
 	bash tests/scan_table/run.sh
 	bash tests/gds/run.sh
 	bash tests/reports/run.sh
+	bash tests/overflow/run.sh
 	@echo "CHECK FAULTS DETECTED"

@@ -11,7 +11,7 @@ $(BUILD_DIR)/4_cts.odb: $(BUILD_DIR)/4_1_scan.odb flow/lib/cts.tcl $(wildcard fl
 	rm -f $@
 	$(OPENROAD) flow/lib/cts.tcl 2>&1 | tee $(LOG_DIR)/4_cts.log
 
-$(BUILD_DIR)/5_1_grt.odb: $(BUILD_DIR)/4_cts.odb flow/lib/global_route.tcl $(BACK_END_COMMON) \
+$(BUILD_DIR)/5_1_grt.odb: $(BUILD_DIR)/4_cts.odb flow/lib/global_route.tcl flow/lib/overflow.tcl $(BACK_END_COMMON) \
   $(wildcard flow/$(BLOCK)/global_route_reports.tcl flow/$(BLOCK)/clock_branches.tcl)
 	rm -f $@
 	$(OPENROAD) flow/lib/global_route.tcl 2>&1 | tee $(LOG_DIR)/5_1_grt.log

@@ -28,6 +28,7 @@ test-strip:
 	openroad -python -exit -no_splash -no_init scripts/check_floorplan.py -- \
 	  --block correlator_strip --odb build/correlator_strip/3_place.odb
 	bash tests/endpoints/run.sh
+	bash tests/overflow/run.sh
 
 # CORE THROUGH PLACEMENT
 # CI routes nothing, so the top is placed against views of the placed strip

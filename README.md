@@ -18,8 +18,9 @@ rebuilt bit for bit from a clean checkout of ed3dd77 by `make signoff`. The
 top's last complete sign-off (adb8017, 67f3ec7) gave SIGNOFF OPEN with clocks
 and electrical open. The closure flow that followed (runs/core_closure.rst)
 was judged on trials from the top's placement of adb8017; its one build from
-a clean checkout has not finished yet (see "Closed and open"). The RTL is
-frozen at commit 4307312 (see below).
+a clean checkout has not been made yet, since the top's global route stage
+was found to leave overflow and detoured nets (trials v9 and v10, see "Closed
+and open"). The RTL is frozen at commit 4307312 (see below).
 
 ## Targets and results
 
@@ -60,8 +61,9 @@ The clock ECO stage of adb8017 has since been folded into the one ECO round
 top's placement of adb8017, with the strip rebuilt at 8a241ac. Their sign-off
 left out drc and lvs, and none of them is a build from a clean
 checkout, so these figures are not the design's sign-off. Trial v9 (the
-whole flow of 4bf61f6 from the clock tree) had not finished at the last
-stop.
+whole flow of 4bf61f6 from the clock tree) and trial v10 (the clock tree of
+03ce702 and the global route stages that followed) did not reach a final
+database.
 
 | Target | Specification | Trial v8b (ECO of 4bf61f6) |
 |---|---|---|
@@ -105,13 +107,19 @@ of open items:
   of the channel 3 tree), skew across both levels 0.822 ns at ss against
   0.8 ns with the capture flops' gate branch the latest, and one port
   register 0.504 ns from the mean (rows `correlator_core:clocks:slew/*`,
-  `core_clock_skew`, `core_port_skew`).
+  `core_clock_skew`, `core_port_skew`). The tree split of 03ce702 (copies of
+  a tree buffer at the same depth) has been judged at the tree step only.
 - Top electrical: 34 pins over the slew limit and 4 over capacitance at ss in
-  v8b, on nets that diodes added after the last repair load.
+  v8b; the worst net carried 18 diodes that the ECO's repair had left 110 to
+  130 um beyond its one gate. 03ce702 removes such diodes; not yet run.
 - Top ECO round: it now converges, but leaves one antenna net and 3 hold
-  misses of up to 0.007 ns at ff in v8b (`core_eco_round`).
-- The one build of the closure flow from a clean checkout (`one_build`), and
-  with it the global route change of 785b39a (`core_global_route_overflow`).
+  misses of up to 0.007 ns at ff in v8b (`core_eco_round`); 03ce702 repairs
+  hold to 0.2 ns, not yet run.
+- Top global route: detailed routing starts with 19 to 20 overflowed gcells
+  (v9, v10) at the mouths of the channel between two strips, where nets take
+  detours that only the ECO repairs; the stage's own count had read 0 until
+  34006d6 (`core_global_route_overflow`).
+- The one build of the closure flow from a clean checkout (`one_build`).
 - The strip's port budgets (`strip_port_budgets`) and the flat session's
   boundary wires (`flat_timing_boundary_parasitics`).
 - The SRAM abstract's output diffusion is a lower bound taken from the
@@ -177,10 +185,11 @@ The test command, which CI runs through `.ci/run`:
 It runs the model's directed cases, the two-node ring test, the four-state
 Icarus run, `signoff run --only lock,design,bench,coverage,mutants` on both
 levels, the strip's flow through placement with `signoff run --early`, the
-floorplan check and the endpoint check's bad inputs, then the top's flow
+floorplan check, the endpoint check's bad inputs and the global route
+stage's overflow count on a table and on output without one, then the top's flow
 through placement with the same checks, and the floorplan check's bad-input
 cases. A clean-clone `.ci/run` of 785b39a with an empty HOME passed in
-12 min 32 s.
+12 min 32 s, and one of 737ac20 in 11 min 35 s.
 
 The flow is a Tcl library in `flow/lib` with setup, floorplan, clock and ECO
 files for each block in `flow/correlator_strip` and `flow/correlator_core`,
@@ -203,7 +212,7 @@ The top's route is followed by one ECO round (`make eco BLOCK=correlator_core`,
 runs all of it from a clean checkout, both levels to GDS, their hand-off views
 and sign-off runs, and the project's checks, at a pinned thread count
 (`THREADS=8`); with `SIGNOFF_ARGS=--record` the sign-off figures go to
-runs/signoff.csv. It takes about two hours and runs outside CI. `make handoff`
+runs/signoff.csv. It takes about three hours and runs outside CI. `make handoff`
 copies the views into `views/`, where the sign-off's rebuilt check holds them.
 `make test-checks` shows each project check failing on its bad inputs.
 
