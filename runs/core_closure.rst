@@ -121,10 +121,17 @@ place left 48 overflowed gcells (34006d6), and a repair of the detoured nets
 on the global routes followed by another incremental route stopped with
 GRT-0232 (91bf92a). At 2fc2a1c the stage reports the overflow that detailed
 routing starts with (FLW-0079) and leaves the detoured nets to the ECO round,
-which repairs them on their extraction. The cause, the repair's buffers at the
-strips' corners in the channel mouths, is not removed: placement blockages
-there that hold against legalization, not only against global placement, are
-the next step.
+which repairs them on their extraction. The cause is not removed. After the
+tree step of v10, the three channels between strips (soft placement
+blockages, 29.92 um tall) and 40 um beyond their ends held 68, 95 and 76 top
+cells, mostly the wire bound's repeaters (``wire*``, 42 to 58 a channel) and
+the placement repair's buffers (``place*``), with 21 to 47 of them within
+60 um of a channel's end; the middle channel's east mouth held 47, and the
+global route repair puts more there. Soft blockages keep global placement
+out of the channels but not the repair's buffers, which legalization puts
+into them. Keeping repeaters out of the mouths, by blockages that hold
+against legalization there, is the next step; it changes the top from
+placement on and was not tried.
 
 ECO round
 ---------
