@@ -188,10 +188,10 @@ has not been made yet is marked "not run yet".
        along the channel, and the block's other registers have one tree per channel.
      - ``signoff run`` (clocks check) on the closure trials, ``runs/core_closure.rst``:
        192 ps on 18 pins in v8b, all on one net that the tree builder hung above the
-       leaves. 4bf61f6 gave such registers leaf buffers, which made a channel branch
-       the latest (trial v9); 03ce702 gives them copies of their tree buffer at the
-       same depth (trial v10, tree step only). Open, in ``signoff/pending``, until the
-       one build of the closure flow passes.
+       leaves. 4bf61f6 gave such registers leaf buffers (trial v9); 03ce702 gives
+       them copies of their tree buffer at the same depth (trial v10, its clock pin
+       slew not read). Open, in ``signoff/pending``, until the one build of the
+       closure flow passes.
    * - C2
      - Clock skew across both levels 0.892 ns at ss against 0.8 ns (adb8017), from
        an early MBIST flop of station 6 to a late flop of station 2, both in trees
@@ -201,8 +201,9 @@ has not been made yet is marked "not run yet".
        extraction in the ECO round, with delays for early registers; the gate
        branch fed ahead of the trunk's first repeater. The check reads every corner.
      - ``scripts/check_clocks.py`` on trial v8b: 0.822 ns at ss, 0.276 ns at ff, the
-       ``vis_*`` flops at 4.032 to 4.050 ns; ``tests/clocks/run.sh``. Open in
-       ``signoff/pending`` (``core_clock_skew``).
+       ``vis_*`` flops at 4.032 to 4.050 ns; ``tests/clocks/run.sh``. In v9 and v10
+       the channel 3 branch came at 4.82 to 4.83 ns extracted, its cause not yet
+       read. Open in ``signoff/pending`` (``core_clock_skew``).
    * - C3
      - 87 pins over the 1.5 ns slew limit and 6 over capacitance at ss (adb8017), on
        14 nets of small drivers loaded with up to 22 antenna diodes.

@@ -235,7 +235,10 @@ three misses are one register pair across two branches,
 ``u_feeder.g_north[8].data[59]_reg`` (north) to ``g_north[9].data[59]_reg``
 (east upper, behind one of the round's delays), a direct Q to D path that the
 round had left at +0.100 ns and that came out at -0.007 ns at ff. 03ce702
-repairs to 0.2 ns; it has not run.
+repairs to 0.2 ns: in v10 the round found 997 endpoints under 0.2 ns and put
+in 75 hold buffers to reach it on its estimate, and with its other changes
+sent 2,245 nets to be routed again (434 in v8b); its route had not ended at
+the stop.
 
 Results
 -------
@@ -306,15 +309,19 @@ whichever part keeps them. 03ce702 removes, on each net that the ECO routes
 again, the diodes that stand more than 25 um from every other input pin of
 the net, and the diode rounds put back what the new routes need; read on the
 final database of v8b, the rule takes 18 of the 19 diodes of that net and
-none of the one diode of ``_5901_``'s net. It has not run in an ECO round.
+none of the one diode of ``_5901_``'s net. In v10's ECO round it removed 33
+diodes; the round had not ended at the stop. On v10's routed and extracted
+top before the round, setup at ss was -24.87 ns, from the nets that took
+detours at global route, and the round's repair found 156 slew and 37
+capacitance misses against the margins (89 buffers, 93 resized cells).
 
 Trial v9, the flow of 4bf61f6 from the clock tree, did not reach its final
 stage before the stop. On the extraction of its route, before the ECO's delays
 (``5_2_eco_clock.rpt``), the gate branch's flops came at 4.279 ns, against
 4.830 ns in v8, under the goal of 4.384 ns. The leaf buffers for registers
 spread above the leaves (69 of them) made the SRAM block's channel 3 branch the
-latest instead, at 4.819 ns, and left the ``vis_*`` flops at 3.942 ns, so that
-pass trades the clock slew of one net for skew.
+latest instead, at 4.819 ns, and left the ``vis_*`` flops at 3.942 ns. We
+took the leaf buffers for the cause; v10 (below) showed that they were not.
 
 In place of a leaf buffer below the tree's buffer, 03ce702 splits such a net
 by 100 um square: the square nearest the buffer stays on it, and each other
@@ -345,8 +352,18 @@ tree built it. On placement estimates in the tree step of v10 (42 copies;
      - 3.893 to 4.219
      - 3.893 to 3.955
 
-v10 was not routed with this tree before the stop, so its clock pin slew at tt
-and its extracted arrivals are not known.
+On the extraction of v10's route, before the ECO's delays
+(``5_2_eco_clock.rpt``, branch means), channel 3 was still the latest branch,
+at 4.829 ns against 4.819 ns in v9 with leaf buffers and 4.381 ns in v8, and
+4.477 ns on the tree step's placement estimate; the other branches came
+between 3.731 ns (channel 0) and 4.437 ns (channel 4), the ``vis_*`` flops at
+3.858 ns, the gate branch at 4.227 ns. So channel 3's lateness came with the
+changes between v8 and v9 (the gate branch's hub on the trunk's first stretch
+at ed3dd77, or the channel 3 tree itself) and not from the leaf buffers, as
+the v9 paragraph above supposed; which of them it is was not read. The skew
+across both levels is then above 0.8 ns again, since the ECO only delays
+early branches. v10's ECO round and final stage had not ended at the stop,
+so its clock pin slew at tt is not known.
 
 What was not checked
 --------------------

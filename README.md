@@ -107,8 +107,9 @@ of open items:
   of the channel 3 tree), skew across both levels 0.822 ns at ss against
   0.8 ns with the capture flops' gate branch the latest, and one port
   register 0.504 ns from the mean (rows `correlator_core:clocks:slew/*`,
-  `core_clock_skew`, `core_port_skew`). The tree split of 03ce702 (copies of
-  a tree buffer at the same depth) has been judged at the tree step only.
+  `core_clock_skew`, `core_port_skew`). In trials v9 and v10 the SRAM
+  block's channel 3 branch came at 4.82 to 4.83 ns on extracted wires, the
+  latest, with or without the leaf buffers of 4bf61f6.
 - Top electrical: 34 pins over the slew limit and 4 over capacitance at ss in
   v8b; the worst net carried 18 diodes that the ECO's repair had left 110 to
   130 um beyond its one gate. 03ce702 removes such diodes; not yet run.
