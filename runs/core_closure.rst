@@ -360,7 +360,11 @@ between 3.731 ns (channel 0) and 4.437 ns (channel 4), the ``vis_*`` flops at
 3.858 ns, the gate branch at 4.227 ns. So channel 3's lateness came with the
 changes between v8 and v9 (the gate branch's hub on the trunk's first stretch
 at ed3dd77, or the channel 3 tree itself) and not from the leaf buffers, as
-the v9 paragraph above supposed; which of them it is was not read. The skew
+the v9 paragraph above supposed. The change shows at the tree step already:
+on placement estimates channel 3's mean rose from 4.157 ns in v8 to 4.500 ns
+in v9 and 4.477 ns in v10, while the gate branch's fell from 4.594 to
+3.821 ns, and ed3dd77 between them put the gate branch's hub on the trunk's
+first stretch. Whether that hub is the cause was not read. The skew
 across both levels is then above 0.8 ns again, since the ECO only delays
 early branches. v10's ECO round and final stage had not ended at the stop,
 so its clock pin slew at tt is not known.
