@@ -171,7 +171,8 @@ foreach size $sizes {
 
 # No segment may end on a synchronizer's first stage, or hand one to a lockup
 # latch, since its output would then reach a port or a latch data pin in the
-# functional mode. Such a flop changes places with the flop before it.
+# functional mode. Such a flop changes places with the nearest flop before it
+# of the same clock that is no first stage.
 proc clock_changes {segment} {
   set changes {}
   for {set index 1} {$index < [llength $segment]} {incr index} {
@@ -183,16 +184,19 @@ proc clock_changes {segment} {
 }
 
 proc clear_first_stage {segment index} {
-  while {[lindex $segment $index 4]} {
-    if {$index == 0 || [lindex $segment [expr {$index - 1}] 5] ne [lindex $segment $index 5]} {
-      utl::error FLW 104 "no flop of its clock to trade with [[lindex $segment $index 0] getName]"
-    }
-    set before [lindex $segment [expr {$index - 1}]]
-    lset segment [expr {$index - 1}] [lindex $segment $index]
-    lset segment $index $before
-    incr index -1
+  if {![lindex $segment $index 4]} {
+    return $segment
   }
-  return $segment
+  set clock [lindex $segment $index 5]
+  for {set other [expr {$index - 1}]} {$other >= 0 && [lindex $segment $other 5] eq $clock} {incr other -1} {
+    if {![lindex $segment $other 4]} {
+      set first_stage [lindex $segment $index]
+      lset segment $index [lindex $segment $other]
+      lset segment $other $first_stage
+      return $segment
+    }
+  }
+  utl::error FLW 104 "no flop of its clock to trade with [[lindex $segment $index 0] getName]"
 }
 
 set checked_segments {}
