@@ -6,8 +6,9 @@ This table keeps the faults found in the plan, each with the case that shows it,
 its fix and the test or run that covers it. R1 to R11 were found before any design
 work. S1 to S4 were found later, by working cases through the fixed plan. Every fix
 is written into the plan and the interface document. C1 to C10 are the closure
-classes of the routed top at adb8017 and what its records showed, each with the
-run that closes it or the row in ``signoff/pending`` that keeps it open. A serious fault gives wrong
+classes of the routed top at adb8017 and what its records showed, and C11 and
+C12 what later builds showed, each with the run that closes it or the row in
+``signoff/pending`` that keeps it open. A serious fault gives wrong
 visibilities, a lost or corrupted register access, or a design that cannot meet a
 target. A minor one is a gap in the plan with an obvious fix.
 
@@ -193,7 +194,8 @@ has not been made yet is marked "not run yet".
        137.0 ps with no pin over 150 ps. The build of c3ca4c8 read 187.0 ps on 13
        pins of one net whose tree buffer stood 622 um from its registers; 1a28ebc
        also moves registers far from their buffer to a copy, and the build of
-       886318c reads 148.7 ps with no pin over 150 ps at tt (``runs/core_build.rst``). Closed.
+       886318c reads 148.7 ps with no pin over 150 ps at tt (``runs/core_build_886318c.rst``), as
+       does the build of 54527d1 (``runs/core_build.rst``). Closed.
    * - C2
      - Clock skew across both levels 0.892 ns at ss against 0.8 ns (adb8017), from
        an early MBIST flop of station 6 to a late flop of station 2, both in trees
@@ -212,7 +214,8 @@ has not been made yet is marked "not run yet".
        top's branches about 0.2 ns short of the strips' registers. 886318c reads
        them with derates off, and the build of 886318c reads 0.689 ns at ss and
        0.251 ns at ff, the ``vis_*`` flops at 3.825 to 3.840 ns
-       (``runs/core_build.rst``). Closed.
+       (``runs/core_build_886318c.rst``); the build of 54527d1 reads 0.687 ns and
+       0.250 ns, the ``vis_*`` flops at 3.827 to 3.841 ns (``runs/core_build.rst``). Closed.
    * - C3
      - 87 pins over the 1.5 ns slew limit and 6 over capacitance at ss (adb8017), on
        14 nets of small drivers loaded with up to 22 antenna diodes.
@@ -224,7 +227,7 @@ has not been made yet is marked "not run yet".
        to 130 um beyond its one gate (3.3 mm of route); 03ce702 removes such diodes,
        and trial v10 read 27 slew and 4 capacitance misses. With the bands' groups
        removed (612b507) the build of c3ca4c8 read 2 slew pins on one detoured net
-       and none over capacitance, and the build of 886318c reads no pin over either limit (``runs/core_build.rst``). Closed.
+       and none over capacitance, and the builds of 886318c and 54527d1 read no pin over either limit (``runs/core_build.rst``). Closed.
    * - C4
      - The antenna rounds at global route ended with 11 overflowed gcells
        (6cb265c), so detailed routing started with overflow.
@@ -239,8 +242,11 @@ has not been made yet is marked "not run yet".
        7772b50 showed the cause, the detailed placer's legalization of each band's
        group as a whole (10,203 gcells); with the groups removed after global
        placement (612b507, trial v13) the repair route ends with 0 and the antenna
-       rounds with 34 (build of c3ca4c8) and 4 (build of 886318c). Detailed routing
-       reaches 0 violations on both. Open (``core_global_route_overflow``).
+       rounds with 34 (build of c3ca4c8) and 4 (builds of 886318c and 54527d1; the
+       router's report names one gcell, in the east band beside the collector).
+       Detailed routing reaches 0 violations on each. The build of the strip's new
+       budgets, with its top placed against the new strip views, ends them with 0
+       (``runs/strip_budgets.rst``). Open (``core_global_route_overflow``).
    * - C5
      - The ECO round on the routed top did not converge: 422 buffers for the wire
        bound, 107 antenna nets, and 9,039 routing violations after 205 diodes.
@@ -252,7 +258,7 @@ has not been made yet is marked "not run yet".
        hold misses of up to 0.007 ns at ff remained in v8b. In v10, with the 0.2 ns
        hold margin of 03ce702 and the diode numbering of 7772b50, it converges in
        90 minutes, hold is met at +0.082 ns at ff, and 7 antenna nets remain. With
-       the groups removed (612b507) the round of the builds of c3ca4c8 and 886318c
+       the groups removed (612b507) the round of the builds of c3ca4c8, 886318c and 54527d1
        converges with no antenna net and no routing violation left, and the final
        stage reads it. Closed.
    * - C6
@@ -263,7 +269,9 @@ has not been made yet is marked "not run yet".
        paths at ss, tt and ff on the extracted top, marked as estimates.
      - ``make sram-read-paths`` on the routed top of adb8017
        (``runs/reports_adb8017/sram_read_paths.rst``): worst +5.632 ns at ss (station
-       5), estimates; not yet run on a closure build
+       5), estimates. On the builds of 886318c and 54527d1
+       (``runs/reports_54527d1/sram_read_paths.rst``): worst +4.696 ns and +4.693 ns at ss,
+       station 6, estimates. Closed.
    * - C7
      - The flow's endpoint check counted an endpoint that no timed path reaches
        instead of failing, and the floorplan check called a stitched strip not
@@ -283,7 +291,8 @@ has not been made yet is marked "not run yet".
        margin reached, the 0.08 ns one not) and on trial v8b (-0.007 ns at ff after
        a round to 0.1 ns) and trial v10 (+0.082 ns at ff after a round to 0.2 ns),
        ``runs/core_closure.rst``. The builds of c3ca4c8 and 886318c repair to 0.2 ns
-       in the ECO round and read +0.192 ns and +0.185 ns (886318c) at ff at sign-off: the margin
+       in the ECO round and read +0.192 ns and +0.185 ns (886318c) at ff at sign-off, and
+       the build of 54527d1 +0.186 ns: the margin
        that the round aims at is not reached, and hold is met. The strip's figures
        are unchanged (+0.071 ns at ff). Closed.
    * - C9
@@ -296,8 +305,14 @@ has not been made yet is marked "not run yet".
        later commits were stopped or not read, the last, of 7772b50, after its
        strip's SIGNOFF PASS and its top's repair route with 10,203 overflowed
        gcells (section "One build"). The builds of c3ca4c8 and 886318c went to
-       their end; the README's figures are those of 886318c, a checkout of 1a28ebc
-       taken on from the top's ECO round (``runs/core_build.rst``). Closed.
+       their end, the second from a checkout of 1a28ebc taken on from the top's
+       ECO round (``runs/core_build_886318c.rst``). The build of 54527d1 is a clean
+       checkout of one commit; its make target stopped at the core's rebuilt
+       check, since its core's views came out a few ps from those of the build of
+       886318c, and
+       the core's sign-off and the project's checks ran by hand once its views
+       were committed (``runs/core_build.rst``). The README's figures are those of
+       54527d1. Closed.
    * - C10
      - The timing views of both levels were written with no wire parasitics: the
        extraction stayed in the database and was never read back, so the strip's
@@ -307,3 +322,32 @@ has not been made yet is marked "not run yet".
      - The view session writes its extraction as SPEF and reads it back.
      - The strip's views at fcf2b31 (``views/correlator_strip``), held to the rebuilt
        ones by the sign-off's rebuilt check
+   * - C11
+     - The top's scan stitching stopped with FLW-0104 on
+       ``u_bridge.u_req_sync.first_stage_reg`` when the new strip views moved the
+       top's placement: a synchronizer's first stage fell just before a clock
+       change, and the trade with the flop before it carried the first stage
+       back with each swap until it met the clock change.
+     - minor
+     - The first stage trades places once, with the nearest flop of its clock
+       that is no first stage (630e58b on the branch ``budgets``, db7abc8 on main).
+     - The build of the strip's new budgets ran its top's scan stage with db7abc8:
+       20 chains of 1,068 to 1,069 flops, each flushed (``runs/strip_budgets.rst``).
+       Run again with db7abc8 on the placed top of the build of 54527d1, the scan
+       stage wrote a database equal byte for byte to that build's
+       (``runs/core_build.rst``). Closed.
+   * - C12
+     - The top uses more than the strip's setup budgets on 9 of 11 port groups
+       (adb8017, 886318c, 54527d1), by up to 4.7 ns on the stream outputs: the
+       budgets took each stream as flop to flop, but a strip registers its
+       stream outputs and takes its stream inputs into the multiply logic.
+     - minor
+     - Budgets set from the top's use at ss with about 0.75 ns of margin
+       (5749707, branch ``budgets``).
+     - The strip of the build of 886318c, whose views equal those of 54527d1, passes
+       timing on the new budgets (worst +0.563 ns at ss); the build of
+       the branch passes sign-off at both levels, and ``make port-budgets`` on it
+       keeps 10 of the 11 groups within them; ``dump_shift`` is over by 0.208 ns on one
+       pin, ``u_strip3/dump_shift[1]`` (4.208 against 4.0 ns), since the new top's
+       placement lengthened that net (``runs/strip_budgets.rst``). Not in release
+       1.0, since the new budgets change the strip; open (``strip_port_budgets``).

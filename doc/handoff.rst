@@ -38,8 +38,8 @@ commit fails the level's sign-off. ``make handoff-strip`` and ``make handoff-cor
 must therefore run before each level's sign-off run.
 
 Every view is written by ``flow/lib/views.tcl``, each corner and each mode in an
-openroad session of its own. The committed views come from the build of 886318c
-(``runs/core_build.rst``). On an earlier build (adb8017), ``make handoff
+openroad session of its own. The committed views and the sizes below come from the build of 54527d1
+(``runs/core_build.rst``); sizes are in decimal kB and MB. On an earlier build (adb8017), ``make handoff
 THREADS=4`` took 2 min 21 s with every view written afresh, and about 5 s when
 they were up to date.
 
@@ -60,7 +60,7 @@ Deliverables
      - macro ``correlator_strip``, 1,304.56 x 334.56 um
    * - Liberty, ss
      - ``views/correlator_strip/correlator_strip__ss_100C_1v60.lib``
-     - 337.4 kB
+     - 337.3 kB
      - cell ``correlator_strip``
    * - Liberty, tt
      - ``views/correlator_strip/correlator_strip__tt_025C_1v80.lib``
@@ -89,31 +89,31 @@ Deliverables
      - cell ``correlator_core``
    * - Constraints, ``func``
      - ``views/correlator_core/correlator_core__func.sdc``
-     - 483.4 kB
+     - 476.7 kB
      - design ``correlator_core``
    * - Constraints, ``shift``
      - ``views/correlator_core/correlator_core__shift.sdc``
-     - 300.3 kB
+     - 293.6 kB
      - design ``correlator_core``
    * - Constraints, ``mbist``
      - ``views/correlator_core/correlator_core__mbist.sdc``
-     - 483.4 kB
+     - 476.7 kB
      - design ``correlator_core``
    * - Netlist
      - ``build/correlator_core/6_final.v``
-     - 12.7 MB
+     - 12.8 MB
      - module ``correlator_core``
    * - Netlist with supplies
      - ``build/correlator_core/6_final_supplies.v``
-     - 26.4 MB
+     - 26.5 MB
      - module ``correlator_core``
    * - SPEF, ss, tt, ff
      - ``build/correlator_core/6_final_<corner>.spef``
-     - 21.7, 21.5 and 21.3 MB
+     - 22.2, 22.0 and 21.7 MB
      - design ``correlator_core``
    * - GDS
      - ``build/correlator_core/6_final.gds``
-     - 77.0 MB
+     - 77.3 MB
      - cell ``correlator_core``
 
 The corners are ``ss_100C_1v60``, ``tt_025C_1v80`` and ``ff_n40C_1v95``. The
@@ -217,16 +217,20 @@ reads, and the SRAM's views from the kit.
 GDS. ``make check-gds BLOCK=correlator_core`` reads the core's GDS with klayout
 and fails unless ``correlator_core`` is its one top cell, every cell below it is
 defined and has layout, and the top places ``correlator_strip`` four times and the
-SRAM eight times. On the last routed build it read the 77.3 MB file in 2.2 s:
+SRAM eight times. On the build of 54527d1 it read the 77.3 MB file in 2.9 s:
 
 .. code-block:: text
 
+   read build/correlator_core/6_final.gds: 77.3 MB, 355 cells, 2.9 s
    top cell correlator_core
-     correlator_strip                         x4        121 cells below it
+     correlator_strip                         x4        120 cells below it
      sky130_sram_1kbyte_1rw1r_32x256_8        x8        160 cells below it
-     standard cells (sky130_fd_sc_hd__*)      x240602   147 different cells
-     vias (VIA_*)                             x193646   10 different cells
-   PASS cells below correlator_core: 344, every one defined and with layout
+     standard cells (sky130_fd_sc_hd__*)      x240867   157 different cells
+     vias (VIA_*)                             x195286   10 different cells
+   PASS cells below correlator_core: 354, every one defined and with layout
+   PASS correlator_strip x4
+   PASS sky130_sram_1kbyte_1rw1r_32x256_8 x8
+   GDS CHECK PASS
 
 ``tests/gds/run.sh`` shows the check failing on a missing file, a truncated file,
 a strip referenced but not defined, an SRAM without layout, a lost strip instance

@@ -182,17 +182,27 @@ Partition budgets
 
 ``make port-budgets`` compares each strip port group's budget in the strip's own
 constraints with what the routed top uses, on flat timing across both levels, at ss
-for setup and at ff for hold. On the build of 886318c
-(``runs/reports_886318c/port_budgets.rst``) every hold budget holds, with at
+for setup and at ff for hold. On the build of 54527d1
+(``runs/reports_54527d1/port_budgets.rst``) every hold budget holds, with at
 least +0.044 ns, but the top uses more than the setup budget on 9 of the 11
-groups in ``func`` and ``mbist``, as at adb8017. The stream outputs are the
-largest: the neighbouring strip takes the stream into its multiply logic before a
-register, so ``down_out_`` and ``up_out_`` use up to 6.239 ns against 1.5 ns.
-Flat timing across both levels passes on these paths
-(``runs/reports_886318c/flat_timing_record.rst``), so the budgets misstate the
-interface, not the silicon. Until the strip's budgets are set from the top's use
-and the strip is closed again, the strip's own sign-off does not cover these
-paths, and flat timing does. This is listed as ``strip_port_budgets`` in ``signoff/pending``.
+groups in ``func`` and ``mbist``, as at adb8017 and 886318c. The stream outputs
+are the largest: the neighbouring strip takes the stream into its multiply logic
+before a register, so ``down_out_`` and ``up_out_`` use up to 6.239 ns against
+1.5 ns. Flat timing across both levels passes on these paths
+(``runs/reports_54527d1/flat_timing_record.rst``), so the budgets misstate the
+interface, not the silicon. In release 1.0 the strip's own sign-off therefore
+does not cover these paths, and flat timing does. This is listed as
+``strip_port_budgets`` in ``signoff/pending``.
+
+Budgets set from the top's use, with about 0.75 ns of margin, are on the branch
+``budgets`` (``runs/strip_budgets.rst``): ``row_`` 4.5 ns, the stream inputs
+2.5 ns, the stream outputs 7.0 ns, ``dump_data`` 6.0 ns, ``dump_shift`` 4.0 ns,
+``core_rst_n`` 7.0 ns and ``scan_in`` 4.5 ns in ``func``. The build of the branch
+passes sign-off at both levels, and there the top keeps 10 of the 11 groups within
+the new budgets; it exceeds ``dump_shift`` by 0.208 ns on one pin
+(``u_strip3/dump_shift[1]``, 4.208 against 4.0 ns), whose net the new top's
+placement made longer than at 886318c (3.444 ns). Every hold budget holds. They
+change the strip, and so wait for a release built from a clean checkout.
 
 Estimates
 =========

@@ -2,16 +2,20 @@
 Release 1.0 release notes
 =========================
 
-Release 1.0 of Bellinghamite-XC is commit c4bbc2f. It holds the
+Release 1.0 of Bellinghamite-XC is the commit that brings these notes with the
+records of the build of 54527d1. It holds the
 ``correlator_core`` block, with four copies of the ``correlator_strip``
 partition and eight ``sky130_sram_1kbyte_1rw1r_32x256_8`` macros, in sky130hd at
 80 MHz, laid out and run through sign-off at both levels. The figures below come
-from the build of 886318c: ``make signoff`` from a clean checkout of 1a28ebc,
-taken on in the same checkout from the top's ECO round at 886318c
-(``runs/core_build.rst``), and the release bars from ``signoff run --release``
-on that build's databases. c4bbc2f differs from 886318c only in records, the
-committed views and ``signoff/pending``, which no flow stage reads. No build
-from a clean checkout of 886318c or of c4bbc2f has run.
+from the build of 54527d1: ``make signoff`` from a clean checkout of 54527d1
+(``runs/core_build.rst``), with the core's views from that build committed at
+558dc08 before its sign-off run, and the release bars from ``signoff run
+--release`` on that build's databases. The release commit differs from 54527d1 in
+records, the committed views, ``signoff/pending`` and db7abc8, a fix to the
+top's scan stitching that leaves this build's scan stage the same byte for byte.
+An earlier 1.0, c4bbc2f, took its figures from a checkout that had been taken
+on across two commits; this release replaces it, and its figures are within a
+few ps of c4bbc2f's.
 
 Status
 ======
@@ -19,7 +23,7 @@ Status
 Both levels give SIGNOFF PASS: ``correlator_core`` with 31 checks passed and
 ``correlator_strip`` with 29, and both with ``--release``. The project's own
 checks across both levels pass: clock insertion (at most 4.514 ns at ss) and
-skew (0.689 ns at ss, 0.251 ns at ff), the ``vis_*`` bound (3.825 to 3.840 ns at
+skew (0.687 ns at ss, 0.250 ns at ff), the ``vis_*`` bound (3.827 to 3.841 ns at
 ss), scan flush and lengths (20 chains of 1,068 to 1,069 flops), flat timing in
 every mode at ss and ff, and the IR split (0.056% and 0.060% of 3%).
 
@@ -47,15 +51,23 @@ From a clean checkout, with the tools that the README lists::
 builds the strip to GDS with its views and sign-off run, then the top, its
 views and sign-off run, then the project's checks across both levels. The
 thread count is pinned, since the routers' results repeat only at a fixed
-count. It took about 3 h 15 min, with other runs beside it, for 886318c. Then::
+count. For 54527d1 it took 2 h 54 min to the core's first sign-off run, with
+another build beside it. Should the core's views come out apart from the
+committed ones, as those of 54527d1 did from the views of the build of
+886318c, the core's sign-off fails its rebuilt check and make stops. In that case ``make handoff`` copies
+the new views into ``views/``; once they are committed::
 
-   make handoff
+   signoff run signoff/correlator_core.toml
+   make project-checks
+
+sign off the core and run the project's checks, as the build of 54527d1 did.
+Then::
+
    make scan-table
-   make timing-reports REPORT_DIR=runs/reports_886318c
+   make timing-reports REPORT_DIR=runs/reports_COMMIT
 
-copy the views into ``views/``, write the scan chain table and the timing
-reports. ``signoff run --release`` on each level's configuration gives the
-release bars.
+write the scan chain table and the timing reports. ``signoff run --release``
+on each level's configuration gives the release bars.
 
 Sign-off
 ========
@@ -65,10 +77,10 @@ Sign-off
 
    * - Figure
      - Specification
-     - Measured (build of 886318c)
+     - Measured (build of 54527d1)
    * - Top setup at ss; hold at ff, every mode
      - met
-     - +0.917 ns; +0.185 ns
+     - +0.914 ns; +0.186 ns
    * - Strip setup at ss; hold at ff
      - met
      - +1.516 ns; +0.071 ns
@@ -89,7 +101,7 @@ Sign-off
      - 136; 157 cycles; 2,566 cycles
 
 The records are ``runs/core_build.rst`` and ``runs/signoff.csv``; the paths and
-reports are in ``runs/reports_886318c/``.
+reports are in ``runs/reports_54527d1/``.
 
 Open items
 ==========
@@ -98,11 +110,15 @@ Each is a row of ``signoff/pending``, the project's one list of open items,
 where the row gives its attempts.
 
 - Global route overflow before detailed routing: the top's antenna rounds end
-  with 4 overflowed gcells, not located; detailed routing reaches 0 violations
+  with 4 overflowed gcells; the router's report names one, in the east band
+  beside the collector. Detailed routing reaches 0 violations
   (``core_global_route_overflow``).
 - The strip's port budgets: the top uses more than the strip's setup budgets
   on 9 of 11 port groups, by up to 4.7 ns on the stream outputs; flat timing
-  passes there (``strip_port_budgets``).
+  passes there (``strip_port_budgets``). Budgets set from the top's use are on
+  the branch ``budgets``, and its build passes sign-off at both levels
+  (``runs/strip_budgets.rst``); they change the strip, so they wait for a
+  release of their own, built from a clean checkout.
 - Flat timing and the clock check read each level's SPEF on its own, so the
   part of a net beyond a strip pin has no wire, optimistic by about 0.3 ns at
   ss on a strip output with 97 fF beyond it (``flat_timing_boundary_parasitics``).
@@ -112,8 +128,10 @@ where the row gives its attempts.
   output.
 - Three kinds of mutant that no port can show (``ring_bridge_ring_reset``,
   ``correlator_cell_stream_resets``, ``accumulator_adder_upper_bits``).
-- The ECO round does not repeat exactly: on the same routed database, trial v16
-  and the build came out 0.003 ns apart in setup.
+- The builds of 886318c and 54527d1 came out 0.003 ns apart in setup. The build
+  of 54527d1 equals trial v16 to the ps, so the ECO round repeats from a clean
+  start; why the build of 886318c, taken on across commits, differed was not
+  found. No rebuild of the release commit has run.
 
 Hand-off
 ========
@@ -129,7 +147,7 @@ Hand-off
      - ``views/correlator_strip/``
      - ``make handoff``
    * - Partition budgets against the top's use
-     - ``doc/integration.rst``, ``runs/reports_886318c/port_budgets.rst``
+     - ``doc/integration.rst``, ``runs/reports_54527d1/port_budgets.rst``
      - ``make port-budgets``
    * - Core abstract, Liberty at ss, tt, ff, constraints per mode
      - ``views/correlator_core/``
@@ -138,10 +156,10 @@ Hand-off
      - ``build/correlator_core/`` (build outputs, sizes in ``doc/handoff.rst``)
      - ``make final BLOCK=correlator_core``, checked by ``make check-gds``
    * - Flat timing across both levels, every mode at ss and ff
-     - ``runs/reports_886318c/flat_timing_record.rst``
+     - ``runs/reports_54527d1/flat_timing_record.rst``
      - ``make flat-timing-record``
    * - SRAM read path by station (estimate)
-     - ``runs/reports_886318c/sram_read_paths.rst``
+     - ``runs/reports_54527d1/sram_read_paths.rst``
      - ``make sram-read-paths``
    * - Scan and MBIST description, chain table
      - ``doc/test.rst``, ``doc/scan_chains.rst``

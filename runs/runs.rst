@@ -360,4 +360,22 @@ top. A dash means the stage did not produce that figure.
      - 0 after the repair route, 4 after the antenna rounds
      - 0 routing violations, 0 antenna nets, drc and lvs clean
      - 193,795 (standard cells)
-     - ``core_build.rst``, 886318c (views at 0b33f2d)
+     - ``core_build_886318c.rst``, 886318c (views at 0b33f2d)
+   * - Strip and top, the build of 54527d1 (a clean checkout, ``THREADS=6``)
+     - both levels SIGNOFF PASS, also with ``--release``, once the core's views were committed; project checks pass
+     - +0.914
+     - 0.00
+     - +0.186 (ff)
+     - 0 after the repair route, 4 after the antenna rounds
+     - 0 routing violations, 0 antenna nets, drc and lvs clean
+     - 193,790 (standard cells)
+     - ``core_build.rst``, 54527d1 (views at 558dc08)
+   * - Strip and top, the build of the strip's new port budgets (branch ``budgets``, 5749707 taken on to 255c4ad, ``THREADS=6``)
+     - both levels SIGNOFF PASS, also with ``--release``, once each level's views were committed; project checks pass; ``dump_shift`` 0.208 ns over its new budget
+     - +1.153
+     - 0.00
+     - +0.182 (ff)
+     - 0 after the repair route, 0 after the antenna rounds
+     - 0 routing violations, 0 antenna nets, drc and lvs clean
+     - 193,753 (standard cells)
+     - ``strip_budgets.rst``, branch ``budgets`` at 255c4ad

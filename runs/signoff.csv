@@ -2,19 +2,19 @@ name,figure,value
 correlator_core,bench_dump_latency_cycles,157
 correlator_core,bench_macs_per_cycle,136
 correlator_core,bench_mbist_cycles,2566
-correlator_core,cell_area_um2,193795
+correlator_core,cell_area_um2,193790
 correlator_core,core_area_um2,5.23623e+06
 correlator_core,die_area_um2,5.33148e+06
 correlator_core,excepted_endpoints,2374
 correlator_core,exceptions,21
-correlator_core,hold_slack_ns,0.185143
+correlator_core,hold_slack_ns,0.185688
 correlator_core,max_delays_ns,52.5
 correlator_core,period_ns,12.5
-correlator_core,power_mw,211.099
-correlator_core,setup_slack_ns,0.916673
+correlator_core,power_mw,211.104
+correlator_core,setup_slack_ns,0.913652
 correlator_core,synth_cells,7529
 correlator_core,timed_endpoints,26437
-correlator_core,wire_length_um,1.41261e+06
+correlator_core,wire_length_um,1.41405e+06
 correlator_strip,bench_dump_latency_cycles,157
 correlator_strip,bench_macs_per_cycle,136
 correlator_strip,bench_mbist_cycles,2566

@@ -13,18 +13,18 @@ in sky130hd at 80 MHz.
 ![Routed top level: eight SRAMs in the west, four routed strips stacked in the east](runs/correlator_core_route.png)
 
 Release 1.0 is the design laid out and signed off at both levels: both
-levels give SIGNOFF PASS (`correlator_core` with 31 checks, `correlator_strip` with 29, and both with `--release`), and the project's own checks
-across both levels pass (clock insertion and skew at ss and ff, the `vis_*`
-bound, scan flush and lengths, flat timing in every mode at ss and ff, and the
-IR split). The figures come from one build, "the build of 886318c": `make
-signoff THREADS=6 SIGNOFF_ARGS=--record` from a clean checkout of 1a28ebc took
-both levels through detailed routing; since its top's final stage had skipped
-the ECO round (a make fault, fixed in 886318c), the same checkout was brought
-to 886318c, which changes only the ECO round and the makefile, and make ran
-the top's ECO round, final stage and hand-off views again and kept every
-earlier stage. No build from a clean checkout of 886318c itself has run. The
-open items are listed under "Closed and open" and in doc/release.rst, the
-notes of release 1.0, which is commit c4bbc2f. The RTL
+levels give SIGNOFF PASS (`correlator_core` with 31 checks, `correlator_strip`
+with 29, and both with `--release`), and the project's own checks across both
+levels pass (clock insertion and skew at ss and ff, the `vis_*` bound, scan
+flush and lengths, flat timing in every mode at ss and ff, and the IR split).
+The figures come from "the build of 54527d1": `make signoff THREADS=6
+SIGNOFF_ARGS=--record` from a clean checkout of 54527d1, which built both
+levels from synthesis to GDS. Its make target stopped at the core's rebuilt
+check, since the core's views came out a few ps from the committed ones, those
+of the build of 886318c; the new views were committed (558dc08)
+and the core's sign-off run and the project's checks ran by hand on the same
+checkout (runs/core_build.rst). The release commit is named in
+doc/release.rst, the notes of release 1.0, with the items still open. The RTL
 is frozen at commit 4307312 (see below).
 
 ## Targets and results
@@ -32,33 +32,33 @@ is frozen at commit 4307312 (see below).
 Every figure names the run that made it and the commit it ran on. Figures at
 placement use ideal clocks, and figures through an SRAM rest on its
 typical-only model, so both are estimates. "Top sign-off" is
-`signoff run signoff/correlator_core.toml --record` (signoff 1.6d) on the build of 886318c,
-with its committed views from that build (0b33f2d), recorded in
+`signoff run signoff/correlator_core.toml --record` (signoff 1.6d) on the build of 54527d1,
+with the core views from that build (558dc08), recorded in
 runs/signoff.csv and runs/core_build.rst; "strip sign-off" is the strip's run in
 the same build.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Complex MACs per cycle | 136 | 136 | `signoff` bench, `test=workload,seed=1` | 931de6c, again at 886318c |
-| Last visibility after last sample, `vis_ready` high | at most 180 cycles | 157 cycles | `signoff` bench, `test=workload,seed=1` | 931de6c, again at 886318c |
-| MBIST run time | at most 4,000 cycles | 2,566 cycles | `signoff` bench, `test=mbist,seed=5` | 931de6c, again at 886318c |
+| Complex MACs per cycle | 136 | 136 | `signoff` bench, `test=workload,seed=1` | 931de6c, again at 54527d1 |
+| Last visibility after last sample, `vis_ready` high | at most 180 cycles | 157 cycles | `signoff` bench, `test=workload,seed=1` | 931de6c, again at 54527d1 |
+| MBIST run time | at most 4,000 cycles | 2,566 cycles | `signoff` bench, `test=mbist,seed=5` | 931de6c, again at 54527d1 |
 | Cells at first synthesis | about 85,500 | 86,101 at `ACC_WIDTH` 28 | runs/cells.rst | 931de6c |
-| Strip sign-off | SIGNOFF PASS | SIGNOFF PASS, setup +1.516 ns, hold +0.071 ns at ff, 22.8 mW; also with `--release` | strip sign-off, runs/signoff.csv | 1a28ebc (build of 886318c), as at 8a241ac, ed3dd77, 7772b50 and c3ca4c8 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks passed | top sign-off, runs/core_build.rst | 886318c (views at 0b33f2d) |
-| Top setup and hold, every mode, ss/tt/ff | met | setup +0.917 ns (ss), hold +0.185 ns (ff) | top sign-off | 886318c |
-| Top DRC, LVS, antennas, routing | clean | clean, strips and SRAMs as black boxes | top sign-off | 886318c |
-| Top slew and capacitance | Liberty and SDC limits | none over, every mode and corner that the check reads | top sign-off | 886318c |
-| Registers on port paths | within 0.5 ns of the mean | 0.369 ns at ss | top sign-off | 886318c |
-| Clock pin slew at tt | at most 150 ps | 148.7 ps, none over | top sign-off | 886318c |
-| Clock insertion delay across both levels | at most 6.0 ns | 4.514 ns at ss, 1.666 ns at ff | `make check-clocks` | 886318c |
-| Clock skew across both levels | at most 0.8 ns | 0.689 ns at ss, 0.251 ns at ff | `make check-clocks` | 886318c |
-| `vis_*` output flop insertion at ss | at most 4.2 ns | 3.825 to 3.840 ns | `make check-clocks` | 886318c |
-| Flat timing across both levels | met, stream paths by name | met in func, shift and mbist at ss and ff (setup +0.839 ns at ss, hold +0.071 ns at ff, inside a strip); stream paths by name in the record | `make flat-timing`, runs/reports_886318c/flat_timing_record.rst | 886318c |
-| Scan chains | 20, lengths within 10%, flushed | 20 chains of 1,068 to 1,069 flops (0.09%), each flushed on the final netlists | `make check-scan` | 886318c |
-| Static IR drop | within 3% per rail | 0.056% (VPWR) and 0.060% (VGND) across both levels, each with ideal supplies at its pins | top and strip sign-off, `make check-ir` | 886318c |
-| Top power | (figure) | 211.1 mW at tt on `test=workload,seed=1`, the strips at 22.8 mW each | top sign-off | 886318c |
-| Mutants caught, all and control | bars of the sign-off | core 29 of 30 and 20 of 20, strip 30 of 30 and 20 of 20 | `signoff` mutants on each level | 886318c |
-| Line and branch coverage | 90% | core 98.6% and 97.9%, strip 100% and 100% | `signoff` coverage on each level, in CI | 886318c |
+| Strip sign-off | SIGNOFF PASS | SIGNOFF PASS, setup +1.516 ns, hold +0.071 ns at ff, 22.8 mW; also with `--release` | strip sign-off, runs/signoff.csv | 54527d1, as at 8a241ac, ed3dd77, 7772b50, c3ca4c8 and 1a28ebc |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks passed | top sign-off, runs/core_build.rst | 54527d1 (views at 558dc08) |
+| Top setup and hold, every mode, ss/tt/ff | met | setup +0.914 ns (ss), hold +0.186 ns (ff) | top sign-off | 54527d1 |
+| Top DRC, LVS, antennas, routing | clean | clean, strips and SRAMs as black boxes | top sign-off | 54527d1 |
+| Top slew and capacitance | Liberty and SDC limits | none over, every mode and corner that the check reads | top sign-off | 54527d1 |
+| Registers on port paths | within 0.5 ns of the mean | 0.369 ns at ss | top sign-off | 54527d1 |
+| Clock pin slew at tt | at most 150 ps | 148.7 ps, none over | top sign-off | 54527d1 |
+| Clock insertion delay across both levels | at most 6.0 ns | 4.514 ns at ss, 1.666 ns at ff | `make check-clocks` | 54527d1 |
+| Clock skew across both levels | at most 0.8 ns | 0.687 ns at ss, 0.250 ns at ff | `make check-clocks` | 54527d1 |
+| `vis_*` output flop insertion at ss | at most 4.2 ns | 3.827 to 3.841 ns | `make check-clocks` | 54527d1 |
+| Flat timing across both levels | met, stream paths by name | met in func, shift and mbist at ss and ff (setup +0.838 ns at ss, hold +0.071 ns at ff, inside a strip); stream paths by name in the record | `make flat-timing`, runs/reports_54527d1/flat_timing_record.rst | 54527d1 |
+| Scan chains | 20, lengths within 10%, flushed | 20 chains of 1,068 to 1,069 flops (0.09%), each flushed on the final netlists | `make check-scan` | 54527d1 |
+| Static IR drop | within 3% per rail | 0.056% (VPWR) and 0.060% (VGND) across both levels, each with ideal supplies at its pins | top and strip sign-off, `make check-ir` | 54527d1 |
+| Top power | (figure) | 211.1 mW at tt on `test=workload,seed=1`, the strips at 22.8 mW each | top sign-off | 54527d1 |
+| Mutants caught, all and control | bars of the sign-off | core 29 of 30 and 20 of 20, strip 30 of 30 and 20 of 20 | `signoff` mutants on each level | 54527d1 |
+| Line and branch coverage | 90% | core 98.6% and 97.9%, strip 100% and 100% | `signoff` coverage on each level, in CI | 54527d1 |
 | Channels between strips | at most 30 um | 29.92 um | runs/core_place.rst | e6c2906 |
 | SRAM keep-out on pinned faces | 60 um | at least 60.26 um | runs/core_place.rst | e6c2906 |
 
@@ -82,7 +82,7 @@ Closed: the specification (doc/plan.rst, doc/interface.rst, with the review
 table in doc/design_review.rst), the reference model and its directed cases,
 the full RTL, the self-checking bench with mutants, the constraints for the
 `func`, `shift` and `mbist` modes, both levels to GDS with SIGNOFF PASS in
-the build of 886318c, the project's checks across both levels, the hand-off views, the
+the build of 54527d1, the project's checks across both levels, the hand-off views, the
 scan and MBIST description and release 1.0 (doc/release.rst).
 
 Closure of the top (runs/core_closure.rst, review rows C1 to C10): the SRAM
@@ -97,10 +97,16 @@ Open, each listed in signoff/pending with its figure, the project's one list
 of open items:
 
 - Global route overflow before detailed routing: the antenna rounds end with
-  4 overflowed gcells in the build of 886318c (34 in the build of c3ca4c8), not located;
-  detailed routing reaches 0 violations (`core_global_route_overflow`).
-- The strip's port budgets against the top's use (`strip_port_budgets`) and
-  the flat session's boundary wires (`flat_timing_boundary_parasitics`).
+  4 overflowed gcells in the build of 54527d1, as in that of 886318c (34 in
+  the build of c3ca4c8); the router's report names one, in the east band
+  beside the collector. Detailed routing reaches 0 violations
+  (`core_global_route_overflow`).
+- The strip's port budgets against the top's use (`strip_port_budgets`): the
+  top uses more than the strip's setup budgets on 9 of 11 groups. Budgets set
+  from that use are on the branch `budgets`, whose build passes sign-off at
+  both levels (runs/strip_budgets.rst); they are not in this release, since
+  they change the strip and so every figure here.
+- The flat session's boundary wires (`flat_timing_boundary_parasitics`).
 - The SRAM abstract's output diffusion is a lower bound taken from the
   standard cells, not measured from the macro (`sram_output_diffusion`).
 - Three kinds of mutant that no port can show: the bridge's redundant return
@@ -109,11 +115,13 @@ of open items:
 
 Known weaknesses, not in the sign-off's checks:
 
-- The figures come from a build of 1a28ebc taken on to 886318c for the top's
-  ECO round and final stage, not from a clean checkout of one commit (see
-  above). Two ECO rounds on the same routed database, the trial v16 and this
-  build, gave different routes and figures within a few ps, so the round does
-  not repeat exactly.
+- The builds of 886318c and 54527d1 came out 3 ps apart in setup and 2 ps in
+  skew, and the core's views differ by as much, so the build of 54527d1
+  stopped at the core's rebuilt check until its views were committed (see
+  above). The build of 54527d1 equals trial v16 to the ps, so the ECO round
+  repeats from a clean start; why the build of 886318c, taken on across
+  commits, differed was not found. A rebuild of the release commit has not
+  run.
 - The strip's clock skew of 0.352 ns at ss is over the plan's 0.3 ns share,
   and its hold slack at ff (+0.071 ns) is below its flow's 0.08 ns repair
   margin at the clock tree, though over the 0.05 ns aimed at after global
@@ -129,13 +137,13 @@ Known weaknesses, not in the sign-off's checks:
 | Item | Where | Built by |
 |---|---|---|
 | Partition abstract and timing views (ss, tt, ff) | `views/correlator_strip/` | `make handoff` |
-| Core abstract, timing views, constraints per mode | `views/correlator_core/` (from the build of 886318c) | `make handoff` |
+| Core abstract, timing views, constraints per mode | `views/correlator_core/` (from the build of 54527d1) | `make handoff` |
 | Core netlist, SPEF per corner, GDS | `build/correlator_core/` | `make final`, checked by `make check-gds` |
 | Hand-off notes: files, sizes, top cells | doc/handoff.rst | by hand from `make handoff` |
 | Scan and MBIST description, chain table | doc/test.rst, doc/scan_chains.rst | `make scan-table` |
-| Partition budgets against the top's use | runs/reports_886318c/port_budgets.rst, doc/integration.rst | `make port-budgets` |
-| Flat timing across both levels | runs/reports_886318c/flat_timing_record.rst | `make flat-timing-record`, `make flat-timing` |
-| SRAM read path by station (estimate) | runs/reports_886318c/sram_read_paths.rst | `make sram-read-paths` |
+| Partition budgets against the top's use | runs/reports_54527d1/port_budgets.rst, doc/integration.rst | `make port-budgets` |
+| Flat timing across both levels | runs/reports_54527d1/flat_timing_record.rst | `make flat-timing-record`, `make flat-timing` |
+| SRAM read path by station (estimate) | runs/reports_54527d1/sram_read_paths.rst | `make sram-read-paths` |
 | Integration notes | doc/integration.rst, doc/interface.rst | by hand |
 | Release notes | doc/release.rst | by hand |
 
@@ -191,8 +199,10 @@ The top's route is followed by one ECO round (`make eco BLOCK=correlator_core`,
 5_2_eco.odb) on its extraction, and the final stage reads it. `make signoff`
 runs all of it from a clean checkout, both levels to GDS, their hand-off views
 and sign-off runs, and the project's checks, at a pinned thread count
-(`THREADS=6` for the build of 886318c); with `SIGNOFF_ARGS=--record` the sign-off figures go to
-runs/signoff.csv. It takes about three hours and runs outside CI. `make handoff`
+(`THREADS=6` for the build of 54527d1); with `SIGNOFF_ARGS=--record` the sign-off figures go to
+runs/signoff.csv. It runs outside CI: the build of 54527d1 took 2 h 54 min to
+the core's first sign-off run, with another build beside it, and 37 min more
+for the core's second run and the checks. `make handoff`
 copies the views into `views/`, where the sign-off's rebuilt check holds them.
 `make test-checks` shows each project check failing on its bad inputs.
 
