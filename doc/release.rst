@@ -2,8 +2,8 @@
 Release 1.0 release notes
 =========================
 
-Release 1.0 of Bellinghamite-XC is the commit that brings these notes with the
-records of the build of 54527d1. It holds the
+Release 1.0 of Bellinghamite-XC is commit f069ad1, which brings these notes
+with the records of the build of 54527d1. It holds the
 ``correlator_core`` block, with four copies of the ``correlator_strip``
 partition and eight ``sky130_sram_1kbyte_1rw1r_32x256_8`` macros, in sky130hd at
 80 MHz, laid out and run through sign-off at both levels. The figures below come

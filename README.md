@@ -23,8 +23,8 @@ levels from synthesis to GDS. Its make target stopped at the core's rebuilt
 check, since the core's views came out a few ps from the committed ones, those
 of the build of 886318c; the new views were committed (558dc08)
 and the core's sign-off run and the project's checks ran by hand on the same
-checkout (runs/core_build.rst). The release commit is named in
-doc/release.rst, the notes of release 1.0, with the items still open. The RTL
+checkout (runs/core_build.rst). Release 1.0 is commit f069ad1; its notes,
+with the items still open, are doc/release.rst. The RTL
 is frozen at commit 4307312 (see below).
 
 ## Targets and results
