@@ -144,6 +144,7 @@ The new budgets change the strip, so every figure of the release would
 change with them, and this build was taken on across four commits of the
 branch. Its top also has less clock skew margin (0.740 against 0.687 ns at
 ss) and its port registers lie further from their mean (0.452 against
-0.369 ns). The branch is to be merged, with a larger ``dump_shift`` budget or
-faster top buffering of that net, and built from a clean checkout of one
-commit, whose figures then replace the release's.
+0.369 ns). f773b2f on the branch raises the ``dump_shift`` budget to 5.0 ns,
+from the 4.208 ns used here; it has not been built. The branch is to be
+merged and built from a clean checkout of one commit, whose figures then
+replace the release's.
