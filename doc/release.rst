@@ -17,6 +17,38 @@ An earlier 1.0, c4bbc2f, took its figures from a checkout that had been taken
 on across two commits; this release replaces it, and its figures are within a
 few ps of c4bbc2f's.
 
+A clean build of 6bf6398 fails the core's rebuilt check
+========================================================
+
+6bf6398 is release 1.0 with README and pending-row edits only. A clean
+checkout of it, built with ``make signoff THREADS=6`` on a machine of the same
+kind with no other job running, gave these figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * -
+     - Committed (build of 54527d1)
+     - Clean build of 6bf6398
+   * - Top setup at ss; hold at ff
+     - +0.914; +0.186 ns
+     - +0.917; +0.185 ns
+   * - Placed cells
+     - 13,973
+     - 13,975
+   * - Overflowed gcells at the start of detailed routing
+     - 4
+     - 4
+
+The strip gave SIGNOFF PASS and views equal to the committed ones. The core
+gave SIGNOFF FAIL on ``rebuilt`` alone: its Liberty views differed in 16 to 28
+entries (``vis_data[44]`` cell_rise at ss 5.230 ns built against 5.116 ns
+committed), and its three SDC views in the register that the port delays
+reference (``u_feeder.g_row[7].a_data[16]_reg/CLK`` built against
+``u_feeder.g_row[3].a_data[2]_reg/CLK`` committed). Release 1.0 therefore
+fails its own ``make signoff``, and the statement that its top's build repeats
+from a clean start is withdrawn.
+
 Status
 ======
 

@@ -24,7 +24,19 @@ check, since the core's views came out a few ps from the committed ones, those
 of the build of 886318c; the new views were committed (558dc08)
 and the core's sign-off run and the project's checks ran by hand on the same
 checkout (runs/core_build.rst). Release 1.0 is commit f069ad1; its notes,
-with the items still open, are doc/release.rst. The RTL
+with the items still open, are doc/release.rst.
+
+Release 1.0 does not pass its own `make signoff` from a clean checkout. A
+clean checkout of 6bf6398 (release 1.0 with README and pending-row edits
+only), built with `make signoff THREADS=6` on a machine of the same kind with
+no other job running, gave SIGNOFF PASS on the strip, with views equal to
+the committed ones, and SIGNOFF FAIL on the core, on `rebuilt` alone: the
+core's Liberty views differed in 16 to 28 entries (`vis_data[44]` cell_rise
+at ss 5.230 ns built against 5.116 ns committed) and its three SDC views in
+the register that the port delays reference. That build's top came out at
++0.917 ns setup at ss and +0.185 ns hold at ff with 13,975 placed cells,
+against +0.914 ns, +0.186 ns and 13,973 committed, and it began detailed
+routing with 4 overflowed gcells, as the build of 54527d1 did. The RTL
 is frozen at commit 4307312 (see below).
 
 ## Targets and results
@@ -115,13 +127,11 @@ of open items:
 
 Known weaknesses, not in the sign-off's checks:
 
-- The builds of 886318c and 54527d1 came out 3 ps apart in setup and 2 ps in
-  skew, and the core's views differ by as much, so the build of 54527d1
-  stopped at the core's rebuilt check until its views were committed (see
-  above). The build of 54527d1 equals trial v16 to the ps, so the ECO round
-  repeats from a clean start; why the build of 886318c, taken on across
-  commits, differed was not found. A rebuild of the release commit has not
-  run.
+- The top's build does not repeat: the builds of 886318c and 54527d1 came
+  out 3 ps apart in setup and 2 ps in skew, and a clean build of 6bf6398
+  failed the core's rebuilt check (above). The statement in earlier
+  versions of this file that the ECO round repeats from a clean start was
+  not supported (`top_build_repeats`).
 - The strip's clock skew of 0.352 ns at ss is over the plan's 0.3 ns share,
   and its hold slack at ff (+0.071 ns) is below its flow's 0.08 ns repair
   margin at the clock tree, though over the 0.05 ns aimed at after global
