@@ -16,10 +16,11 @@ RTL_FILES = $(wildcard rtl/*.sv)
 # The stages read the functional mode's constraints only (placement_mode in
 # each setup); the test modes' files are read by sign-off alone.
 FLOW_CONSTRAINTS = $(filter-out $(CONSTRAINTS_DIR)/shift.sdc $(CONSTRAINTS_DIR)/mbist.sdc, \
-  $(wildcard $(CONSTRAINTS_DIR)/*))
+  $(wildcard $(CONSTRAINTS_DIR)/*)) constraints/port_reference.tcl
 STAGE_COMMON = flow/lib/common.tcl flow/lib/checks.tcl flow/lib/pdn.tcl flow/lib/sky130hd.tcl \
   $(SETUP_FILE) $(FLOW_CONSTRAINTS)
-OPENROAD = openroad -no_init -no_splash -exit
+# Each session runs in a fixed environment (flow/lib/openroad.sh)
+OPENROAD = flow/lib/openroad.sh
 
 .PHONY: synth floorplan global_place place image cells ci-strip clean-block
 

@@ -18,8 +18,9 @@ set_load 0.020 [all_outputs]
 
 # Port delays count from the mean clock arrival at the registers
 source /opt/signoff/sdc.tcl
-set core_outside [at_mean_arrival core_clk]
-set ring_outside [at_mean_arrival ring_clk]
+source [file join [file dirname [info script]] .. port_reference.tcl]
+set core_outside [at_port_reference core_clk]
+set ring_outside [at_port_reference ring_clk]
 set core_period [get_property [get_clocks core_clk] period]
 
 # STATION LINKS

@@ -7,7 +7,7 @@ source flow/correlator_core/clock_branches.tcl
 # On the routed database with extracted parasitics at each corner: delays in
 # front of the clock branches that arrive early, then slew, capacitance,
 # setup and hold repair. Only the changed nets are routed again, and the round
-# writes 5_2_eco.odb, which the final stage reads.
+# writes 5_2_eco_global.odb, which eco_route.tcl routes.
 open_corner_stage 5_route.odb
 set block_db [ord::get_db_block]
 
@@ -383,27 +383,8 @@ foreach net [dict keys $touched] {
 utl::info FLW 130 "[dict size $touched] nets to route again"
 global_route -end_incremental
 
-# DETAILED ROUTE AND ANTENNAS
-# At most three rounds of diodes, each followed by the router's pass. At
-# adb8017 the round's 422 buffers, most of them for the wire bound, left 107
-# antenna nets, and one round of 205 diodes took the router from 0 to 9,039
-# violations, which it had not cleared when stopped; the round now leaves
-# the wire bound out. Placing the diodes on the global routes, with every
-# routed cell locked, left buffer pins with no access point (DRT-1231, v7
-# trial).
-set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-set route_arguments [list -output_drc $reports_dir/5_2_eco_drc.rpt -verbose 1]
-detailed_route {*}$route_arguments
-for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
-  repair_antennas -ratio_margin 30
-  detailed_route {*}$route_arguments
-}
-check_antennas -report_file $reports_dir/5_2_eco_antennas.rpt
-
-# FILL
-set fill_cells [lmap width {8 4 2 1} {string cat ${cell_library}__fill_ $width}]
-filler_placement $fill_cells
-connect_supplies
-check_placement -verbose
-check_supply_connections
-save_stage 5_2_eco.odb
+# The changed nets are routed in a session of their own (eco_route.tcl). Run
+# here, the detailed route came out different when only the environment that
+# the session was started with changed, while a new session that reads this
+# database routes the same however it is started.
+save_stage 5_2_eco_global.odb

@@ -28,7 +28,8 @@ STRIP_VIEWS_DIR = build/strip_views
 endif
 export STRIP_VIEWS_DIR
 STRIP_VIEW_INPUTS = $(STRIP_BUILD_DIR)/$(STRIP_VIEW_SOURCE) flow/lib/views.tcl flow/lib/common.tcl \
-  flow/lib/checks.tcl flow/lib/sky130hd.tcl flow/correlator_strip/setup.tcl $(wildcard constraints/correlator_strip/*)
+  flow/lib/checks.tcl flow/lib/sky130hd.tcl flow/correlator_strip/setup.tcl $(wildcard constraints/correlator_strip/*) \
+  constraints/port_reference.tcl
 STRIP_VIEW_ENVIRONMENT = BLOCK=correlator_strip BUILD_DIR=$(STRIP_BUILD_DIR) \
   SETUP_FILE=flow/correlator_strip/setup.tcl CONSTRAINTS_DIR=constraints/correlator_strip \
   VIEW_SOURCE=$(STRIP_VIEW_SOURCE) VIEWS_DIR=$(STRIP_VIEWS_DIR)
@@ -81,7 +82,8 @@ MACRO_GDS = $(SRAM_KIT_DIR)/gds/$(SRAM_MASTER).gds $(STRIP_BUILD_DIR)/6_final.gd
 # ECO
 # One round on the routed database with its extraction: delays in front of
 # early clock branches and port registers, slew and capacitance repair to
-# margins, setup and hold. The top's final stage reads its result.
+# margins, setup and hold, and then the detailed route of the changed nets in
+# a session of its own. The top's final stage reads its result.
 # Set with '=', since a make started for the strip (make signoff) exports the
 # strip's FINAL_SOURCE to every make below it, and '?=' then kept 5_route.odb
 # for the top: the build of 1a28ebc went to its final stage without the ECO
@@ -94,10 +96,15 @@ $(ECO_SPEF) &: $(BUILD_DIR)/5_route.odb flow/correlator_core/eco_extract.tcl $(S
 	rm -f $(ECO_SPEF)
 	$(OPENROAD) flow/correlator_core/eco_extract.tcl 2>&1 | tee $(LOG_DIR)/5_2_eco_extract.log
 
-$(BUILD_DIR)/5_2_eco.odb: $(BUILD_DIR)/5_route.odb $(ECO_SPEF) flow/correlator_core/eco.tcl \
+$(BUILD_DIR)/5_2_eco_global.odb: $(BUILD_DIR)/5_route.odb $(ECO_SPEF) flow/correlator_core/eco.tcl \
   flow/correlator_core/clock_branches.tcl $(STAGE_COMMON) flow/lib/corners.tcl
 	rm -f $@
 	$(OPENROAD) flow/correlator_core/eco.tcl 2>&1 | tee $(LOG_DIR)/5_2_eco.log
+
+$(BUILD_DIR)/5_2_eco.odb: $(BUILD_DIR)/5_2_eco_global.odb flow/correlator_core/eco_route.tcl $(STAGE_COMMON) \
+  flow/lib/corners.tcl
+	rm -f $@
+	$(OPENROAD) flow/correlator_core/eco_route.tcl 2>&1 | tee $(LOG_DIR)/5_2_eco_route.log
 
 # CLOCK TREE FIGURES
 clock-report: $(BUILD_DIR)/reports/6_final_clock_tree.rpt

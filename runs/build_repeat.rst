@@ -1,0 +1,129 @@
+Top build that repeats
+======================
+
+A clean checkout of 6bf6398 (release 1.0 with README and pending-row edits),
+built with ``make signoff THREADS=6``, failed the core's ``rebuilt`` check: its
+top came out at +0.917 ns setup at ss against the committed +0.914 ns, and its
+Liberty and SDC views differed from the committed ones. The figures of all
+builds and trials so far fall into two sets, +0.914 ns (trial v16, the build
+of 54527d1) and +0.917 ns (the build of 886318c, the clean build of 6bf6398).
+
+Where the builds part
+---------------------
+
+We compared the top's stage outputs of the build of 886318c and the build of
+54527d1 in order. Both ran at THREADS=6, and the flow files that the top's
+stages read are the same in both commits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage output
+     - Compared as
+     - Result
+   * - ``1_synth.v``, ``2_floorplan.odb``, ``3_1_global_place.odb``
+     - bytes
+     - equal
+   * - ``3_place.def``
+     - text
+     - 4 flops mirrored in one build and not the other (``u_feeder.g_row[3].b_data[12]_reg`` S against FS)
+   * - ``4_1_scan.odb``, ``4_cts.odb``, ``5_1_grt.guide``
+     - bytes
+     - equal
+   * - ``5_1_grt.odb``, ``5_route.odb``
+     - DEF written from each
+     - equal
+   * - ``5_route_slow.spef``, ``5_route_fast.spef``
+     - text without the date
+     - equal
+   * - ``logs/5_2_eco.log``
+     - text
+     - equal up to the ECO round's detailed route, apart from run times
+   * - ECO round's detailed route
+     - log
+     - second track assignment pass 5,994 against 6,003 vertical wires; 2,846 against 2,821 violations after the first iteration
+
+So the first stage that differs is the ECO round, and within it the detailed
+route of the changed nets. The mirrored flops at placement are made equal by
+the scan stage and change nothing after it.
+
+What moves the ECO round's route
+--------------------------------
+
+We ran the ECO round again on the routed database of the build of 54527d1
+(its ``5_route.odb`` and extraction), at THREADS=6, in copies of a checkout of
+54527d1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Started with
+     - Track assignment, second pass (vertical wires)
+   * - The build of 54527d1, inside ``make signoff``
+     - make's environment
+     - 6,003
+   * - The build of 886318c, inside ``make``
+     - make's environment
+     - 5,994
+   * - C1 on 54527d1's database and B1 on 886318c's, side by side
+     - one shell environment
+     - 5,986 and 5,986
+   * - C2 on 54527d1's database, later, beside E1
+     - the same shell environment
+     - 5,986
+   * - E1 on 54527d1's database, beside C2
+     - the same, and one more variable of 3,000 bytes
+     - 6,003
+
+The round gives the same route from either build's database, at any time and
+beside any other job, as long as its environment is the same, and another
+route when only the environment changes. Load, run time and the thread
+schedule do not move it. The ECO round's session creates, destroys and moves
+many objects before its detailed route, and we take it that the environment's
+size changes where later objects land in memory and the router's order
+follows that; the router's code was not read to confirm it.
+
+The detailed route was then run in a session of its own, started from the
+ECO round's database saved just before it (``5_2_eco_global.odb`` of a run
+of the ECO round on the same database), at THREADS=4, three times side by
+side:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Started with
+     - Violations after each iteration of the first pass
+   * - D1
+     - a fixed environment (``env -i``)
+     - 2,855, 704, 516, 172, 142, 68, 53, 7, 4, 0
+   * - D2
+     - the same, from a checkout path 48 characters longer
+     - the same
+   * - D3
+     - the same, and one more variable of 3,000 bytes
+     - the same
+
+Fix
+---
+
+- The ECO round (``flow/correlator_core/eco.tcl``) now ends by saving
+  ``5_2_eco_global.odb``, and its detailed route, antenna rounds and fill run
+  in a session of their own (``flow/correlator_core/eco_route.tcl``).
+- Every openroad session of the flow starts in a fixed environment
+  (``flow/lib/openroad.sh``): the flow's own variables and fixed values for
+  the rest. The working directory stays the caller's.
+- The port delays of both levels count from a reference register chosen by
+  name among those within 0.5% of the mean arrival at every corner
+  (``constraints/port_reference.tcl``), not the register nearest the mean,
+  which another register a fraction of a ps closer replaces.
+
+Not done
+--------
+
+- The router's code was not read, so the cause inside it is inferred from the
+  runs above.
+- Only the ECO round's route was run in a changed environment. The earlier
+  stages gave equal outputs in the two builds compared here, but they were
+  not run with a deliberately changed environment.
