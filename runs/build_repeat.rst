@@ -105,6 +105,9 @@ side:
      - the same, and one more variable of 3,000 bytes
      - the same
 
+The three wrote the same ``5_2_eco.odb`` byte for byte after their antenna
+rounds and fill.
+
 Fix
 ---
 

@@ -13,12 +13,15 @@ def add_design_arguments(parser):
     parser.add_argument("--build", default="build", help="folder holding each level's build folder")
     parser.add_argument("--netlist", help="the level's final netlist, default BUILD/LEVEL/6_final.v")
     parser.add_argument("--block-netlist", help="the strip's final netlist at the top, default BUILD/correlator_strip/6_final.v")
+    parser.add_argument("--flat-spef", help="the joined SPEF at the top, {corner} for the corner, "
+                        "default BUILD/flat_parasitics/LEVEL_{corner}.spef")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--timeout", type=int, default=3600, help="seconds for each session")
 
 
 # Files of one corner: the level's netlist and SPEF, and at the top the
-# strip's netlist and SPEF for its instances
+# strip's netlist and the SPEF that scripts/join_spef.py joined across the
+# strip pins (make flat-parasitics)
 def design_files(options, corner):
     level_dir = os.path.join(options.build, options.level)
     block_dir = os.path.join(options.build, BLOCK)
@@ -32,14 +35,13 @@ def design_files(options, corner):
     if options.level != BLOCK:
         files["CHECK_NETLISTS"].append(options.block_netlist or os.path.join(block_dir, "6_final.v"))
         files["CHECK_BLOCK"] = BLOCK
-        files["CHECK_BLOCK_SPEF"] = os.path.join(block_dir, f"6_final_{name}.spef")
+        files["CHECK_SPEF"] = options.flat_spef.format(corner=name) if options.flat_spef else \
+            os.path.join(options.build, "flat_parasitics", f"{options.level}_{name}.spef")
     return files
 
 
 def missing_files(files):
     paths = list(files["CHECK_NETLISTS"]) + [files["CHECK_SPEF"]]
-    if "CHECK_BLOCK_SPEF" in files:
-        paths.append(files["CHECK_BLOCK_SPEF"])
     return [path for path in paths if not os.path.isfile(path)]
 
 

@@ -5,7 +5,8 @@ import re
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from flat_session import BLOCK, add_design_arguments, design_files, missing_files, run_session, session_errors
+from flat_session import BLOCK, CORNERS, add_design_arguments, design_files, missing_files, run_session, session_errors
+from join_spef import JoinError, read_spef
 
 parser = argparse.ArgumentParser(prog="port_budgets.py")
 add_design_arguments(parser)
@@ -179,58 +180,39 @@ if failures:
 PORT = re.compile(r"^PORT (\S+)/(\S+) (input|output) (timed|tied|open|other_source|no_path) (\S+) (\S+) (\S+) (\S+) "
                   r"inside_loads (\d+)$")
 MEAN = re.compile(r"^MEAN (\S+) (\S+) flops (\d+)$")
+LOAD = re.compile(r"^LOAD (\S+)/(\S+) (\S+)$")
+DRIVER = re.compile(r"^DRIVER (\S+)/(\S+) (\S+) (\S+) (\S+) (\S+)$")
 PERIOD = re.compile(r"^PERIOD (\S+)$")
-
-
-# Drivers that the timer lists as partially annotated, whose unannotated
-# loads lie on another level (the top or another strip instance)
-def level_of(pin):
-    first = pin.split("/", 1)[0]
-    return first if "/" in pin and re.match(r"u_strip\d+$", first) else "top"
-
-
-def crossing_drivers(path, label):
-    if not os.path.isfile(path):
-        fail(f"{label}: missing {path}")
-        return None
-    crossing = []
-    driver = None
-    in_partial = False
-    with open(path) as handle:
-        for line in handle:
-            text = line.rstrip("\n").replace("\\", "")
-            if re.match(r"^Found \d+ partially unannotated drivers\.$", text):
-                in_partial = True
-            elif re.match(r"^Found \d+ unannotated drivers\.$", text):
-                in_partial = False
-            elif in_partial and re.match(r"^  \S+$", text) and driver:
-                if level_of(text.strip()) != level_of(driver) and (not crossing or crossing[-1] != driver):
-                    crossing.append(driver)
-            elif in_partial and re.match(r"^ \S+$", text):
-                driver = text.strip()
-            elif in_partial or not re.match(r"^ \S+$", text):
-                fail(f"{label}: unparsed line in {path}: {text}")
-                return None
-    return crossing
 
 
 def read_flat(mode, corner):
     sdc = os.path.join(constraints, f"{mode}.sdc")
-    annotation = os.path.join(options.out, f"{mode}_{corner}_annotation.txt")
-    if os.path.exists(annotation):
-        os.remove(annotation)
-    text = session(options.level, corner, sdc, f"{mode}_{corner}", {"CHECK_WRITE_SDC": "",
-                                                                    "CHECK_ANNOTATION": annotation})
+    text = session(options.level, corner, sdc, f"{mode}_{corner}", {"CHECK_WRITE_SDC": ""})
     if text is None:
         return None
     if "STRIP PORTS END" not in text:
         fail(f"{mode} {corner}: the report has no end line, so it is incomplete")
         return None
-    crossing = crossing_drivers(annotation, f"{mode} {corner}")
     means = {}
     period = None
     ports = []
+    loads = {}
+    drivers = {}
     for line in text.splitlines():
+        if line.startswith("LOAD ") or line.startswith("DRIVER "):
+            match = (LOAD if line.startswith("LOAD ") else DRIVER).match(line)
+            try:
+                if not match:
+                    raise ValueError
+                if line.startswith("LOAD "):
+                    loads[(match.group(1), match.group(2))] = float(match.group(3))
+                else:
+                    wire = [None if value == "-" else float(value) for value in match.group(5, 6)]
+                    drivers[(match.group(1), match.group(2))] = {"cells": match.group(3).split(","),
+                                                               "driver": match.group(4), "wire": wire}
+            except ValueError:
+                fail(f"{mode} {corner}: unparsed line {line}")
+            continue
         if line.startswith("PORT "):
             match = PORT.match(line)
             if not match:
@@ -267,7 +249,7 @@ def read_flat(mode, corner):
     for port in ports:
         if port["instance"] not in means:
             fail(f"{mode} {corner}: no mean clock arrival for {port['instance']}")
-    return {"period": period, "means": means, "ports": ports, "crossing": crossing}
+    return {"period": period, "means": means, "ports": ports, "loads": loads, "drivers": drivers}
 
 
 flat = {}
@@ -494,15 +476,81 @@ for (mode, side, group, state), names in sorted(counted.items(), key=lambda item
                  f"(for example ``{names[0][0]}``{sources})")
 for pin, reason in UNBUDGETED.items():
     lines.append(f"- ``{pin}`` of every strip has no budget: {reason}")
-counts = sorted({len(data["crossing"]) for data in flat.values()})
-crossing_counts = (f"{counts[0]} in each session" if len(counts) == 1 else
-                   ", ".join(f"{len(data['crossing'])} in {mode} at {corner}" for (mode, corner), data in flat.items()))
-lines += ["- The flat session takes the wire of a net that crosses a strip pin from the SPEF of its driver's",
-          "  level only. A load on the other level then gets no wire delay, and the driver does not see",
-          "  the other level's capacitance. ``report_parasitic_annotation`` listed such drivers, partially",
-          f"  annotated with a load on another level ({crossing_counts}). The used figures leave out",
-          "  that wire delay, and an arrival also leaves out the delay that the missing capacitance adds",
-          "  at its driver.", ""]
+lines += ["- Every session reads the SPEF joined across the strip pins, so each net that crosses a pin is",
+          "  timed as one network, and no driver is partially annotated.", ""]
+# ENVIRONMENT OF EACH GROUP
+# The load beyond each output pin (the flat net less the strip's own part of
+# it, from the strip's SPEF) at ss, and the cells that drive each input with
+# the wire delay from them to the strip's first cells, late at ss and early
+# at ff, in the functional mode.
+strip_spef_path = os.path.join(options.build, BLOCK, f"6_final_{CORNERS[SETUP_CORNER]}.spef")
+environment = {}
+try:
+    strip_spef = read_spef(strip_spef_path)
+except JoinError as error:
+    fail(f"environment: {error}")
+    strip_spef = None
+if strip_spef is not None and ("func", SETUP_CORNER) in flat and ("func", HOLD_CORNER) in flat:
+    own = {port: net.capacitance for net in strip_spef.nets for port, _ in net.ports}
+    late_data, early_data = flat[("func", SETUP_CORNER)], flat[("func", HOLD_CORNER)]
+    for (instance, pin), total in late_data["loads"].items():
+        group, _ = group_of(pin)
+        if group is None:
+            continue
+        outside = total - own.get(pin, 0.0)
+        entry = environment.setdefault(group, {"load": [], "cells": set(), "wire_late": [], "wire_early": []})
+        entry["load"].append((outside, f"{instance}/{pin}"))
+    for key, driver in late_data["drivers"].items():
+        group, _ = group_of(key[1])
+        if group is None:
+            continue
+        entry = environment.setdefault(group, {"load": [], "cells": set(), "wire_late": [], "wire_early": []})
+        entry["cells"].update(driver["cells"])
+        if driver["wire"][0] is not None:
+            entry["wire_late"].append((driver["wire"][0], "/".join(key)))
+    for key, driver in early_data["drivers"].items():
+        group, _ = group_of(key[1])
+        if group in environment and driver["wire"][1] is not None:
+            environment[group]["wire_early"].append((driver["wire"][1], "/".join(key)))
+    environment_path = os.path.join(options.out, "port_environment.csv")
+    with open(environment_path, "w", newline="") as handle:
+        writer = csv.writer(handle)
+        writer.writerow(["group", "max_load_fF", "load_pin", "driving_cells", "max_wire_ss_ns", "wire_pin",
+                         "min_wire_ff_ns"])
+        for group, _, _ in GROUPS:
+            entry = environment.get(group)
+            if entry is None:
+                continue
+            load = max(entry["load"], default=(None, "-"))
+            late = max(entry["wire_late"], default=(None, "-"))
+            early = min(entry["wire_early"], default=(None, "-"))
+            writer.writerow([group, "" if load[0] is None else f"{load[0] * 1000:.1f}", load[1],
+                             " ".join(sorted(entry["cells"])), "" if late[0] is None else f"{late[0]:.3f}", late[1],
+                             "" if early[0] is None else f"{early[0]:.3f}"])
+    lines += ["Environment of each group", "-------------------------", "",
+              "In the functional mode: the largest load beyond an output pin at ss (the flat net less the",
+              "strip's own part of it), the cells that drive each input, and the wire delay from them to",
+              "the strip's first cells, the longest at ss and the shortest at ff.", "",
+              ".. list-table::", "   :header-rows: 1", "",
+              "   * - Group", "     - Load beyond the pin (fF)", "     - Driving cells",
+              "     - Wire, longest at ss (ns)", "     - Wire, shortest at ff (ns)"]
+    for group, _, _ in GROUPS:
+        entry = environment.get(group)
+        if entry is None:
+            continue
+        load = max(entry["load"], default=(None, "-"))
+        late = max(entry["wire_late"], default=(None, "-"))
+        early = min(entry["wire_early"], default=(None, "-"))
+        lines += [f"   * - ``{group}``", f"     - {'' if load[0] is None else f'{load[0] * 1000:.1f}'}",
+                  f"     - {', '.join(f'``{cell}``' for cell in sorted(entry['cells']))}",
+                  f"     - {'' if late[0] is None else f'{late[0]:.3f}'}",
+                  f"     - {'' if early[0] is None else f'{early[0]:.3f}'}"]
+    lines.append("")
+elif strip_spef is not None:
+    lines += ["Environment of each group", "-------------------------", "",
+              "Not measured: this run had no ``func`` mode.", ""]
+if failures:
+    finish_with_failures()
 report_path = os.path.join(options.out, "port_budgets.rst")
 with open(report_path, "w") as handle:
     handle.write("\n".join(lines))
@@ -524,5 +572,12 @@ for row in rows:
 for mode, side, group, count, timed, worst, used, budget, margin in overruns:
     print(f"OVER BUDGET {mode} {side} {group}: {count} of {timed} pins, worst {worst} used {used:.3f} ns "
           f"against {budget:.3f} ns ({margin:+.3f} ns)")
+for group, _, _ in GROUPS:
+    entry = environment.get(group)
+    if entry:
+        load = max(entry["load"], default=(None, "-"))
+        late = max(entry["wire_late"], default=(None, "-"))
+        print(f"ENVIRONMENT {group}: load {'-' if load[0] is None else f'{load[0] * 1000:.1f} fF'} "
+              f"driven by {','.join(sorted(entry['cells'])) or '-'} wire {'-' if late[0] is None else f'{late[0]:.3f} ns'}")
 print(f"wrote {report_path}, {summary_path} and {pins_path}")
 print(f"PORT BUDGETS WRITTEN ({len(overruns)} group checks over budget)")

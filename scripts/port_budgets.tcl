@@ -123,6 +123,11 @@ if {[info exists ::env(CHECK_WRITE_SDC)] && $::env(CHECK_WRITE_SDC) ne ""} {
     return 1
   }
 
+  # An arrival that the timer has, as a finite number of ns
+  proc finite_time {value} {
+    return [expr {[string is double -strict $value] && ![regexp -nocase {nan|inf} $value] && abs($value) < 1e6}]
+  }
+
   proc pick {pairs order} {
     if {![llength $pairs]} {
       return {- -}
@@ -227,10 +232,51 @@ if {[info exists ::env(CHECK_WRITE_SDC)] && $::env(CHECK_WRITE_SDC) ne ""} {
       }
       puts [format "PORT %s %s %s %s %s %s %s inside_loads %d" $pin_name $direction $state \
         [lindex $late 0] [lindex $early 0] [lindex $late 1] [lindex $early 1] $inside_load_count]
+
+      # ENVIRONMENT OF THE PIN
+      # An output's whole net capacitance, of which the strip's own part is
+      # taken off from the strip's SPEF, and an input's driving cells and
+      # the wire delay from them to the strip's first cells.
+      set net [get_nets -quiet -of_objects $pin]
+      if {$direction eq "output" && [llength $net]} {
+        sta::redirect_string_begin
+        report_net -digits 6 [get_full_name $net]
+        set text [sta::redirect_string_end]
+        # The total is one number, or the least and the most of a range
+        set number {[0-9.]+(?:[eE][+-]?[0-9]+)?}
+        if {![regexp "Total capacitance: ($number)(?:-($number))?\\s" $text -> least most]} {
+          error "no total capacitance for the net at $pin_name: $text"
+        }
+        set total [expr {$most eq "" ? $least : $most}]
+        puts [format "LOAD %s %s" $pin_name $total]
+      }
+      if {$direction eq "input" && [llength $outside_drivers] && [llength $inside_loads]} {
+        set cells [lsort -unique [lmap driver $outside_drivers {get_property [get_cells -of_objects $driver] ref_name}]]
+        set wire_late -
+        set wire_early -
+        set driver [lindex $outside_drivers 0]
+        set driver_late [get_property $driver arrival_max_rise]
+        set driver_early [get_property $driver arrival_min_rise]
+        if {[finite_time $driver_late] && [finite_time $driver_early]} {
+          set wire_late 0.0
+          set wire_early 1e9
+          foreach load $inside_loads {
+            set load_late [get_property $load arrival_max_rise]
+            set load_early [get_property $load arrival_min_rise]
+            if {[finite_time $load_late] && [finite_time $load_early]} {
+              set wire_late [expr {max($wire_late, $load_late - $driver_late)}]
+              set wire_early [expr {min($wire_early, $load_early - $driver_early)}]
+            }
+          }
+          if {$wire_early == 1e9} {
+            set wire_late -
+            set wire_early -
+          }
+        }
+        puts [format "DRIVER %s %s %s %s %s" $pin_name [join $cells ,] [get_full_name $driver] $wire_late $wire_early]
+      }
     }
   }
 
-  # PARASITICS ACROSS THE STRIP PINS
-  report_parasitic_annotation -report_unannotated > [required_environment CHECK_ANNOTATION]
   puts "STRIP PORTS END"
 }

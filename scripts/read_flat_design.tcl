@@ -1,6 +1,6 @@
 # Shared by the flat clock and timing sessions. The environment names one
-# corner, the top module, its final netlists (top first) and its SPEF, and the
-# hardened block whose instances get the block's own SPEF.
+# corner, the top module, its final netlists (top first), its SPEF and the
+# hardened block.
 proc required_environment {name} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     error "$name is not set"
@@ -20,7 +20,6 @@ set top_module [required_environment CHECK_TOP]
 set netlists [required_environment CHECK_NETLISTS]
 set top_spef [required_environment CHECK_SPEF]
 set block_module [expr {[info exists ::env(CHECK_BLOCK)] ? $::env(CHECK_BLOCK) : ""}]
-set block_spef [expr {[info exists ::env(CHECK_BLOCK_SPEF)] ? $::env(CHECK_BLOCK_SPEF) : ""}]
 set threads [expr {[info exists ::env(CHECK_THREADS)] ? $::env(CHECK_THREADS) : 4}]
 sta::set_thread_count $threads
 
@@ -41,20 +40,28 @@ foreach netlist $netlists {
 }
 link_design $top_module
 
-# PARASITICS
-# Each instance of the hardened block gets the block's own SPEF under its path.
-# The top's SPEF is read last, so that it annotates the nets it owns, which end
-# on the block's pins.
+# HARDENED BLOCK
 set block_instances {}
 if {$block_module ne ""} {
   set block_instances [get_cells -quiet -filter "ref_name == $block_module" *]
   if {![llength $block_instances]} {
     error "$top_module has no instance of $block_module"
   }
-  require_file $block_spef
-  foreach instance $block_instances {
-    read_spef -path [get_full_name $instance] $block_spef
-  }
 }
+
+# PARASITICS
+# At the top the SPEF is the joined one of scripts/join_spef.py, in which
+# every net across a strip pin is one network. A driver with part of its net
+# unannotated would be timed with too little wire, so the session stops.
 read_spef [require_file $top_spef]
-puts "CORNER $corner $corner_name, [llength $netlists] netlists, [llength $block_instances] block instances"
+sta::redirect_string_begin
+report_parasitic_annotation
+set annotation [sta::redirect_string_end]
+if {![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+  error "cannot read report_parasitic_annotation: $annotation"
+}
+if {$partial > 0} {
+  error "$partial drivers are partially annotated by [file tail $top_spef]"
+}
+puts "CORNER $corner $corner_name, [llength $netlists] netlists, [llength $block_instances] block instances,\
+  $partial partially annotated drivers"

@@ -1,8 +1,9 @@
 # PROJECT CHECKS
 # Scan flush, clock insertion, flat timing and the IR split, on the final
 # netlists and SPEF of each level. At the top, the four strip instances are
-# read from the strip's own final netlist and SPEF. Each check only reads its
-# inputs, so a missing or older database is never rebuilt from here.
+# read from the strip's own final netlist, and the SPEF is the one joined
+# across the strip pins. Each check only reads its inputs, so a missing or
+# older database is never rebuilt from here.
 .PHONY: checks check-scan check-clocks flat-timing check-ir test-checks
 
 CHECK_THREADS ?= 4
@@ -13,6 +14,7 @@ CHECK_NETLISTS = --netlist $(BUILD_DIR)/6_final.v
 ifeq ($(BLOCK),correlator_core)
 CHECK_NETLISTS += --netlist $(STRIP_FINAL_DIR)/6_final.v
 CLOCK_OUTPUT_PORTS = --output-ports "vis_data* vis_baseline* vis_last vis_valid"
+FLAT_SESSIONS_NEED = flat-parasitics
 endif
 
 checks: check-scan check-clocks flat-timing
@@ -21,11 +23,11 @@ check-scan:
 	python3 scripts/check_scan.py --top $(BLOCK) $(CHECK_NETLISTS) --chains $(SCAN_CHAINS_$(BLOCK)) \
 	  --out build/checks_scan/$(BLOCK)
 
-check-clocks:
+check-clocks: $(FLAT_SESSIONS_NEED)
 	python3 scripts/check_clocks.py --level $(BLOCK) --threads $(CHECK_THREADS) $(CLOCK_OUTPUT_PORTS) \
 	  --out build/checks_clocks/$(BLOCK)
 
-flat-timing:
+flat-timing: $(FLAT_SESSIONS_NEED)
 	python3 scripts/flat_timing.py --level $(BLOCK) --threads $(CHECK_THREADS) --out build/checks_flat_timing/$(BLOCK)
 
 # The split reads both levels' sign-off runs, so it has no BLOCK
@@ -45,4 +47,5 @@ test-checks:
 	bash tests/gds/run.sh
 	bash tests/reports/run.sh
 	bash tests/overflow/run.sh
+	bash tests/spef_join/run.sh
 	@echo "CHECK FAULTS DETECTED"

@@ -9,20 +9,21 @@ REPORT_THREADS ?= 4
 REPORT_BUILD ?= build
 REPORT_DIR ?= build/reports
 REPORT_LEVEL = correlator_core
+FLAT_BUILD = $(REPORT_BUILD)
 
 timing-reports: port-budgets sram-read-paths flat-timing-record signoff-timing-record
 
-port-budgets:
+port-budgets: flat-parasitics
 	python3 scripts/port_budgets.py --level $(REPORT_LEVEL) --build $(REPORT_BUILD) --threads $(REPORT_THREADS) \
 	  --out $(REPORT_DIR)/port_budgets
 
-sram-read-paths:
+sram-read-paths: flat-parasitics
 	python3 scripts/sram_read_paths.py --level $(REPORT_LEVEL) --build $(REPORT_BUILD) --threads $(REPORT_THREADS) \
 	  --out $(REPORT_DIR)/sram_read_paths
 
 # flat_timing.py exits nonzero on a negative slack as well as on a fault, so
 # its output is kept whole and the record tells the two apart.
-flat-timing-record:
+flat-timing-record: flat-parasitics
 	mkdir -p $(REPORT_DIR)/flat_timing
 	python3 scripts/flat_timing.py --level $(REPORT_LEVEL) --build $(REPORT_BUILD) --threads $(REPORT_THREADS) \
 	  --out $(REPORT_DIR)/flat_timing/sessions > $(REPORT_DIR)/flat_timing/check.out 2>&1 \

@@ -78,8 +78,14 @@ expect_fault budgets_missing_budget "no set_input_delay -max on dump_shift\[[01]
 expect_pass read_paths_real "SRAM READ PATHS WRITTEN" read_paths --build "$BUILD" --corners ff \
   --out "$TEST_DIR/read_paths_real"
 
-expect_fault read_paths_missing_spef "ss: missing .*6_final_ss_100C_1v60.spef" \
+expect_fault read_paths_missing_spef "ss: missing .*_ss_100C_1v60.spef" \
   read_paths --build "$TEST_DIR/no_spef" --out "$TEST_DIR/read_paths_missing_spef"
+
+# The top's own SPEF in place of the joined one: the nets across the strip
+# pins are only partly annotated, and the session must stop
+expect_fault read_paths_partial_annotation "partially annotated" \
+  read_paths --build "$BUILD" --flat-spef "$BUILD/correlator_core/6_final_{corner}.spef" --corners ff \
+  --out "$TEST_DIR/read_paths_partial_annotation"
 
 # The top netlist with station 3's dout1 capture flops renamed
 sed 's/g_station\[3\]\.u_aligner\.dout1_word\[/g_station[3].u_aligner.dout1_held[/g' \
