@@ -7,8 +7,7 @@ four of them, one per 80 MHz sub-band. Each core is about 2.8 x 1.9 mm with its 
 on all four edges (links west, visibilities north, register ring east, clock, reset
 and test south). These notes list what each core needs from the chip. Port behaviour
 is specified in the interface document and the figures are derived in the plan.
-The core is not signed off yet. Figures are plan figures unless they name a run
-record in ``runs/``.
+Figures are plan figures unless they name a run record in ``runs/``.
 
 Clocks
 ======
@@ -180,29 +179,155 @@ Each of the eight SRAM macros is taken at 8 mW.
 Partition budgets
 =================
 
-``make port-budgets`` compares each strip port group's budget in the strip's own
-constraints with what the routed top uses, on flat timing across both levels, at ss
-for setup and at ff for hold. On the build of 54527d1
-(``runs/reports_54527d1/port_budgets.rst``) every hold budget holds, with at
-least +0.044 ns, but the top uses more than the setup budget on 9 of the 11
-groups in ``func`` and ``mbist``, as at adb8017 and 886318c. The stream outputs
-are the largest: the neighbouring strip takes the stream into its multiply logic
-before a register, so ``down_out_`` and ``up_out_`` use up to 6.239 ns against
-1.5 ns. Flat timing across both levels passes on these paths
-(``runs/reports_54527d1/flat_timing_record.rst``), so the budgets misstate the
-interface, not the silicon. In release 1.0 the strip's own sign-off therefore
-does not cover these paths, and flat timing does. This is listed as
-``strip_port_budgets`` in ``signoff/pending``.
+The strip's port budgets are split from one cycle. A path between two strips,
+or between the top and a strip, has three parts: the sender's share from its
+clock to the pin, the wire from pin to pin, and the receiver's share from the
+pin to its capturing register with setup. The three fit the 12.1 ns that the
+12.5 ns period leaves after 0.4 ns of uncertainty. A strip's input budget is
+the sender's share plus the wire, and its output budget is the wire plus the
+receiver's share, so two strips that each meet their own budgets also meet the
+flat path. For hold, the receiver states the earliest arrival it takes and pads
+its own inputs for it, and the sender's output budget follows from that.
 
-Budgets set from the top's use, with about 0.75 ns of margin, are on the branch
-``budgets`` (``runs/strip_budgets.rst``): ``row_`` 4.5 ns, the stream inputs
-2.5 ns, the stream outputs 7.0 ns, ``dump_data`` 6.0 ns, ``dump_shift`` 4.0 ns,
-``core_rst_n`` 7.0 ns and ``scan_in`` 4.5 ns in ``func``. The build of the branch
-passes sign-off at both levels, and there the top keeps 10 of the 11 groups within
-the new budgets; it exceeds ``dump_shift`` by 0.208 ns on one pin
-(``u_strip3/dump_shift[1]``, 4.208 against 4.0 ns), whose net the new top's
-placement made longer than at 886318c (3.444 ns). Every hold budget holds. They
-change the strip, and so wait for a release built from a clean checkout.
+The uses below come from ``make port-budgets`` on the build of 54527d1, read
+with both levels' SPEF joined at the strip pins (``runs/flat_parasitics.rst``).
+Each share keeps a margin over its use. On the top's side it is at least 1 ns,
+since the top is placed again against new strip views: ``dump_shift`` grew by
+0.83 ns between the build of 54527d1 and the build of the first new budgets.
+A strip's own share keeps 0.5 ns, and each hold share 0.2 ns.
+
+.. list-table:: Setup, func, at ss (ns)
+   :header-rows: 1
+
+   * - Path
+     - Sender's share (used)
+     - Wire (used)
+     - Receiver's share (used)
+     - Input budget
+     - Output budget
+   * - Stream, strip to strip (``down_``, ``up_``)
+     - 2.3 (1.790)
+     - 0.2 (0.013)
+     - 6.8 (6.260)
+     - 2.5
+     - 7.0
+   * - ``row_``, top registers to strip
+     - 4.8 with the wire (3.747)
+     -
+     - 7.3
+     - 4.8
+     -
+   * - ``dump_shift``, collector to strip
+     - 5.0 with the wire (3.374)
+     -
+     - 7.1
+     - 5.0
+     -
+   * - ``core_rst_n``, reset_sync to strip
+     - 7.0 with the wire (6.194)
+     -
+     - 5.1 (about 4.5)
+     - 7.0
+     -
+   * - ``scan_in``, test pins to strip
+     - 4.8 with the wire (3.773)
+     -
+     - 7.3
+     - 4.8
+     -
+   * - ``dump_data``, strip to collector
+     - 5.8
+     - 6.3 with the collector (5.238)
+     -
+     -
+     - 6.3
+   * - ``scan_out``, strip to the top's scan registers
+     - 5.85
+     - 6.25 with the registers (4.909)
+     -
+     -
+     - 6.25
+
+The stream's sender share is the neighbour's output register, its port buffer
+and the offset between the two strips' mean clock arrivals, and the receiver's
+share is the input buffer, the multiply logic and the first register's setup.
+The 2.8 ns that the stream's shares leave stay unassigned. ``core_rst_n`` keeps
+0.8 ns over its use, not 1 ns, since the strip's reset tree and its recovery
+check take about 4.5 ns of the rest (worst recovery +0.563 ns at ss with a
+7.0 ns budget, runs/strip_budgets.rst). ``dump_shift`` keeps 1.6 ns. In
+``shift`` (40 ns) the same budgets apply, except ``scan_in`` at 20 ns (18.773 ns
+used: the top's 16 ns scan_in budget and its wire) and ``scan_out`` at half the
+period.
+
+.. list-table:: Hold, func, at ff (ns)
+   :header-rows: 1
+
+   * - Group
+     - Used
+     - Budget
+   * - Stream inputs
+     - -0.005
+     - -0.25
+   * - Stream outputs
+     - +0.451
+     - +0.30, the receiver's 0.25 ns and 0.05 ns of hold uncertainty
+   * - ``row_``
+     - +0.045
+     - -0.20
+   * - ``dump_shift``
+     - +0.246
+     - 0.0
+   * - ``core_rst_n``
+     - +1.076
+     - +0.85
+   * - ``scan_in``
+     - +0.141
+     - -0.10
+   * - ``dump_data``
+     - +0.309
+     - +0.10
+   * - ``scan_out``
+     - +0.075
+     - -0.15
+
+Each input group is driven in the strip's constraints by the weakest cell that
+drives it at the top, and each output group is loaded with its largest load
+beyond the pin at the top plus 25%:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - At the top
+     - In the strip's constraints
+   * - ``row_``, ``down_in_``, ``up_in_``
+     - ``sdfxtp_1`` to ``sdfxtp_4``, ``sdfrbp_1``, ``sdfrbp_2``, ``buf_2`` to ``buf_8``, ``clkbuf_8``
+     - ``sdfxtp_1`` (Q)
+   * - ``dump_shift``, ``scan_in``
+     - ``buf_4``, ``buf_6``, ``buf_8``, ``clkbuf_8``
+     - ``buf_4``
+   * - ``core_rst_n``
+     - ``buf_2``, ``buf_6``, ``buf_8``
+     - ``buf_2``
+   * - ``down_out_``, ``up_out_``
+     - at most 22.4 fF
+     - 30 fF
+   * - ``dump_data``
+     - at most 99.6 fF
+     - 125 fF
+   * - ``scan_out``
+     - at most 77.2 fF
+     - 100 fF
+
+The clock's tree tap is a ``clkbuf_16`` and the test controls are driven by
+``buf_12`` and ``buf_16``. Sign-off takes no port driver stronger than drive 8,
+so these keep ``clkbuf_4`` and ``buf_2``, which are weaker. ``strip_index`` is tied
+by ``conb_1`` cells and keeps ``buf_2``.
+
+Release 1.0 had budgets that the top exceeded on 9 of 11 groups (up to 4.7 ns
+on the stream outputs), since they took each stream as flop to flop. The
+figures that ``make port-budgets`` reads on the release build are in the
+release notes.
 
 Estimates
 =========

@@ -52,24 +52,33 @@ built = "build/handoff/correlator_strip/correlator_strip__ff_n40C_1v95.lib"
 [timing]
 
 [[timing.port]]
-name = ["row_*", "down_in_*", "up_in_*"]
-input_ns = [-0.25, 1.0]
+name = ["row_*"]
+input_ns = [-0.20, 4.8]
+driver = "sky130_fd_sc_hd__sdfxtp_1"
+
+[[timing.port]]
+name = ["down_in_*", "up_in_*"]
+input_ns = [-0.25, 2.5]
+driver = "sky130_fd_sc_hd__sdfxtp_1"
 
 [[timing.port]]
 name = ["down_out_*", "up_out_*"]
-output_ns = [0.0, 1.5]
+output_ns = [0.30, 7.0]
+load_ff = 30
 
 [[timing.port]]
 name = ["dump_data"]
-output_ns = [0.0, 4.0]
+output_ns = [0.10, 6.3]
+load_ff = 125
 
 [[timing.port]]
 name = ["dump_shift"]
-input_ns = [0.1, 2.0]
+input_ns = [0.0, 5.0]
+driver = "sky130_fd_sc_hd__buf_4"
 
 [[timing.port]]
 name = ["core_rst_n"]
-input_ns = [0.1, 3.0]
+input_ns = [0.85, 7.0]
 
 [[timing.port]]
 name = ["strip_index"]
@@ -78,16 +87,19 @@ input_ns = [0.1, 1.0]
 [[timing.port]]
 name = ["scan_in"]
 modes = ["shift"]
-input_ns = [0.1, 20.0]
+input_ns = [-0.10, 20.0]
+driver = "sky130_fd_sc_hd__buf_4"
 
 [[timing.port]]
 name = ["scan_in"]
 modes = ["func"]
-input_ns = [0.1, 1.0]
+input_ns = [-0.10, 4.8]
+driver = "sky130_fd_sc_hd__buf_4"
 
 [[timing.port]]
 name = ["scan_out"]
 output_pct = [0.0, 50.0]
+load_ff = 100
 
 [[timing.port]]
 name = ["core_clk"]

@@ -11,7 +11,7 @@ source [file join [file dirname [info script]] common.tcl]
 # SCAN INPUTS
 # In functional operation the chains' first flops ignore these inputs, since
 # scan_en is held at 0. At the top they come straight from the top's scan_in
-# ports (the routed top of adb8017), and are budgeted like the other inputs
-# from the top.
-set_input_delay {*}$core_outside -max 1.0 [get_ports scan_in*]
-set_input_delay {*}$core_outside -min 0.1 [get_ports scan_in*]
+# ports through buffered wire from the south test pins (3.773 ns used at ss,
+# +0.141 ns at ff).
+set_input_delay {*}$core_outside -max 4.8 [get_ports scan_in*]
+set_input_delay {*}$core_outside -min -0.10 [get_ports scan_in*]

@@ -9,7 +9,7 @@ set_case_analysis 1 [get_ports test_mode]
 source [file join [file dirname [info script]] common.tcl]
 
 # SCAN INPUTS
-# max: the top's 16 ns scan_in budget plus up to 4 ns of buffered wire from the south test pins
+# The top's 16 ns scan_in budget and its buffered wire from the south test
+# pins (18.773 ns used at ss)
 set_input_delay {*}$core_outside -max 20.0 [get_ports scan_in*]
-# min: the usual 0.1 ns minimum input delay
-set_input_delay {*}$core_outside -min 0.1 [get_ports scan_in*]
+set_input_delay {*}$core_outside -min -0.10 [get_ports scan_in*]
