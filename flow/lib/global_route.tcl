@@ -66,6 +66,20 @@ set overflowed [routed_overflow "antenna route" {
 # with GRT-0232 (v10), so the routes stay incremental, the stage reports the
 # overflow that detailed routing starts with, and the ECO round repairs the
 # detoured nets on their extraction.
+# OVERFLOW LEFT BY THE ANTENNA ROUNDS
+# Each round routes only the nets that it changes, so a gcell that its diodes
+# crowd keeps its overflow into detailed routing: in the build of 54527d1, 4
+# units on met3 at (2622, 1573) beside the collector, 11 nets on 10 tracks.
+# The nets that the router's report names in each overflowed gcell are routed
+# again with the rest fixed, up to three times.
+set report $reports_dir/5_1_grt_congestion.rpt
+for {set pass 1} {$pass <= 3 && $overflowed > 0} {incr pass} {
+  set nets [congested_nets $report]
+  utl::info FLW 144 "overflow pass $pass: [llength $nets] nets in overflowed gcells routed again"
+  file delete $report
+  set overflowed [route_again "overflow pass $pass" $nets]
+}
+
 utl::info FLW 76 "$overflowed gcells overflowed after the antenna rounds"
 if {$overflowed > 0} {
   utl::warn FLW 79 "detailed routing starts with $overflowed overflowed gcells"
