@@ -68,6 +68,7 @@ expect_fault open_data "$REGISTER_PATTERN/D \(no timed path reaches it\)" "$TEST
 
 # The dump outputs without their output delay
 cp -r constraints/correlator_strip "$TEST_DIR/constraints"
+cp constraints/port_reference.tcl "$TEST_DIR/"
 sed -i '/set_output_delay .*dump_data/d' "$TEST_DIR/constraints/common.tcl"
 expect_fault missing_output_delay "dump_data\[[0-9]+\] \(unconstrained\)" "$TEST_DIR/placed/3_place.odb" 3_place none \
   "$TEST_DIR/constraints"

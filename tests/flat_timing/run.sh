@@ -35,6 +35,7 @@ constraints_copy() {
   local line=$2
   rm -rf "$TEST_DIR/$name"
   cp -r constraints/correlator_strip "$TEST_DIR/$name"
+  cp constraints/port_reference.tcl "$TEST_DIR/"
   echo "$line" >> "$TEST_DIR/$name/func.sdc"
 }
 

@@ -69,6 +69,7 @@ expect_fault budgets_renamed_port "the port dump_select\[[01]\] is in no port gr
 
 # The strip's constraints without the dump_shift budgets
 cp -r constraints/correlator_strip "$TEST_DIR/no_dump_shift_budget"
+cp constraints/port_reference.tcl "$TEST_DIR/"
 grep -v "dump_shift" constraints/correlator_strip/common.tcl > "$TEST_DIR/no_dump_shift_budget/common.tcl"
 expect_fault budgets_missing_budget "no set_input_delay -max on dump_shift\[[01]\]" \
   budgets --build "$BUILD" --strip-constraints "$TEST_DIR/no_dump_shift_budget" --modes func \
