@@ -6,8 +6,8 @@ This table keeps the faults found in the plan, each with the case that shows it,
 its fix and the test or run that covers it. R1 to R11 were found before any design
 work. S1 to S4 were found later, by working cases through the fixed plan. Every fix
 is written into the plan and the interface document. C1 to C10 are the closure
-classes of the routed top at adb8017 and what its records showed, and C11 and
-C12 what later builds showed, each with the run that closes it or the row in
+classes of the routed top at adb8017 and what its records showed, and C11 to
+C16 what later builds showed, each with the run that closes it or the row in
 ``signoff/pending`` that keeps it open. A serious fault gives wrong
 visibilities, a lost or corrupted register access, or a design that cannot meet a
 target. A minor one is a gap in the plan with an obvious fix.
@@ -351,3 +351,38 @@ has not been made yet is marked "not run yet".
        pin, ``u_strip3/dump_shift[1]`` (4.208 against 4.0 ns), since the new top's
        placement lengthened that net (``runs/strip_budgets.rst``). Not in release
        1.0, since the new budgets change the strip; open (``strip_port_budgets``).
+   * - C13
+     - The top's build did not repeat: a clean build of 6bf6398 failed the
+       core's rebuilt check, and the builds fell into two sets of figures
+       (+0.914 and +0.917 ns setup at ss). The ECO round's detailed route
+       changed with the environment that its session was started with.
+     - serious
+     - The ECO round's detailed route runs in a session of its own
+       (``flow/correlator_core/eco_route.tcl``), every openroad session starts
+       in a fixed environment, and the port delays reference the first
+       register by name near the mean arrival (836e3ae).
+     - ``runs/build_repeat.rst``: three split routes on one database with
+       different environments and paths gave one database byte for byte; the
+       release build and its check build (``runs/core_build.rst``)
+       (``top_build_repeats``).
+   * - C14
+     - The flat sessions read each level's SPEF on its own, so 1,102 drivers
+       per session had no wire for the part of their net on the other level
+       (up to about 100 fF on ``dump_data``, 122 fF on each strip's
+       ``core_clk``).
+     - minor
+     - ``scripts/join_spef.py`` joins both levels' SPEF at the strip pins, and
+       every flat session stops on a partially annotated driver (399c8bf).
+     - ``tests/spef_join/run.sh`` in ``make test``, ``tests/reports/run.sh``;
+       ``runs/flat_parasitics.rst`` (0 partially annotated drivers on the build
+       of 54527d1, with the before-and-after figures). Closed.
+   * - C15
+     - Detailed routing began with overflowed gcells after the antenna rounds
+       (4 units on met3 beside the collector in the build of 54527d1), since
+       each round routes only the nets it changes.
+     - minor
+     - The global route stage routes the nets of each overflowed gcell again,
+       up to three passes (2a54de0).
+     - On the placed top of 54527d1 the passes left the 4 units; in the release
+       build they took 3 units to 1. Open (``core_global_route_overflow``).
+
