@@ -7,20 +7,27 @@ source flow/correlator_core/clock_branches.tcl
 # On the routed database with extracted parasitics at each corner: delays in
 # front of the clock branches that arrive early, then slew, capacitance,
 # setup and hold repair. Only the changed nets are routed again, and the round
-# writes 5_2_eco_global.odb, which eco_route.tcl routes.
-open_corner_stage 5_route.odb
+# writes its global routes (5_2_eco_global.odb), which eco_route.tcl routes.
+# The first round reads the routed database. A second round on the first
+# round's result repairs slew, capacitance, setup and hold only: in the build
+# of 2a54de0 the first round's routes left one net in the SRAM block at
+# 348.6 fF and 12 pins at 1.964 ns of slew at ss.
+set eco_round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
+set eco_source [dict get {1 5_route 2 5_2_eco} $eco_round]
+set eco_stage [dict get {1 5_2_eco 2 5_3_eco} $eco_round]
+open_corner_stage $eco_source.odb
 set block_db [ord::get_db_block]
 
 # PARASITICS
 # Each corner's extraction, from the session before this one
 proc read_extraction {} {
   foreach corner {slow fast} {
-    read_spef -corner $corner $::build_dir/5_route_$corner.spef
+    read_spef -corner $corner $::build_dir/${::eco_source}_$corner.spef
   }
 }
 read_extraction
-report_stage_timing 5_2_eco_before
-report_corner_timing 5_2_eco_before
+report_stage_timing ${eco_stage}_before
+report_corner_timing ${eco_stage}_before
 
 set placed [dict create]
 foreach instance [$block_db getInsts] {
@@ -29,229 +36,231 @@ foreach instance [$block_db getInsts] {
 remove_fillers
 global_route -start_incremental
 
-# CLOCK BALANCE
-# The tree step balances its branches on placement estimates corrected by
-# one global route, and extracted wires then moved the vis_* branch by 0.6 ns
-# (adb8017). Here each branch is read at ss on the extracted wires and brought
-# to its goal by delay buffers in front of its root. The goals are the tree
-# step's: the strips' registers (pin arrival plus the strip's own insertion),
-# the vis_* flops vis_lead ahead of them and under vis_limit, and every other
-# branch no more than port_spread after the vis_* flops, since sign-off holds
-# registers on port paths within 0.5 ns of their mean. A new net has no
-# extraction, so its wire is estimated from placement.
-set vis_lead 0.25
-set vis_limit 4.1
-set port_spread 0.35
-set delay_buffer ${cell_library}__clkbuf_2
-set delay_step 0.2
-set delay_limit 8
-
-proc branch_roots {} {
-  return [lsort [lmap instance [[ord::get_db_block] getInsts] {
-    expr {[string match clock_*_root [$instance getName]] && [$instance getName] ne "clock_ring_root" ?
-      $instance : [continue]}}]]
-}
-
-proc arrivals {pins} {
-  return [lmap name $pins {get_property [get_pins $name] arrival_max_rise}]
-}
-
-proc mean {values} {
-  return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-}
-
-proc clock_goals {} {
-  set strips [lmap instance [[ord::get_db_block] getInsts] {
-    expr {[[$instance getMaster] getName] eq $::strip_master ? "[$instance getName]/core_clk" : [continue]}}]
-  set target [expr {[mean [arrivals $strips]] + [dict get $::strip_insertion slow]}]
-  set vis_target [expr {min($target - $::vis_lead, $::vis_limit)}]
-  return [list [expr {min($target, $vis_target + $::port_spread)}] $vis_target]
-}
-
-# Mean arrival of a branch, or the latest for the vis_* branch
-proc branch_value {root} {
-  set values [arrivals [branch_pins $root]]
-  if {[$root getName] eq "clock_vis_root"} {
-    return [tcl::mathfunc::max {*}$values]
-  }
-  return [mean $values]
-}
-
-# A chain of delay buffers in front of one clock input pin, at its cell
 set changed_nets {}
-proc insert_delays {pin count prefix} {
-  set block_db [ord::get_db_block]
-  lassign [[$pin getInst] getLocation] x y
-  set input_net [$pin getNet]
-  lappend ::changed_nets $input_net
-  set first [llength [lsearch -all -glob [lmap instance [$block_db getInsts] {$instance getName}] ${prefix}_*]]
-  for {set index $first} {$index < $first + $count} {incr index} {
-    set name ${prefix}_$index
-    set buffer [odb::dbInst_create $block_db [[ord::get_db] findMaster $::delay_buffer] $name]
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    [$buffer findITerm A] connect $input_net
-    set input_net [odb::dbNet_create $block_db ${name}_out]
-    $input_net setSigType CLOCK
-    [$buffer findITerm X] connect $input_net
+if {$eco_round == 1} {
+  # CLOCK BALANCE
+  # The tree step balances its branches on placement estimates corrected by
+  # one global route, and extracted wires then moved the vis_* branch by 0.6 ns
+  # (adb8017). Here each branch is read at ss on the extracted wires and brought
+  # to its goal by delay buffers in front of its root. The goals are the tree
+  # step's: the strips' registers (pin arrival plus the strip's own insertion),
+  # the vis_* flops vis_lead ahead of them and under vis_limit, and every other
+  # branch no more than port_spread after the vis_* flops, since sign-off holds
+  # registers on port paths within 0.5 ns of their mean. A new net has no
+  # extraction, so its wire is estimated from placement.
+  set vis_lead 0.25
+  set vis_limit 4.1
+  set port_spread 0.35
+  set delay_buffer ${cell_library}__clkbuf_2
+  set delay_step 0.2
+  set delay_limit 8
+
+  proc branch_roots {} {
+    return [lsort [lmap instance [[ord::get_db_block] getInsts] {
+      expr {[string match clock_*_root [$instance getName]] && [$instance getName] ne "clock_ring_root" ?
+        $instance : [continue]}}]]
+  }
+
+  proc arrivals {pins} {
+    return [lmap name $pins {get_property [get_pins $name] arrival_max_rise}]
+  }
+
+  proc mean {values} {
+    return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  }
+
+  proc clock_goals {} {
+    set strips [lmap instance [[ord::get_db_block] getInsts] {
+      expr {[[$instance getMaster] getName] eq $::strip_master ? "[$instance getName]/core_clk" : [continue]}}]
+    set target [expr {[mean [arrivals $strips]] + [dict get $::strip_insertion slow]}]
+    set vis_target [expr {min($target - $::vis_lead, $::vis_limit)}]
+    return [list [expr {min($target, $vis_target + $::port_spread)}] $vis_target]
+  }
+
+  # Mean arrival of a branch, or the latest for the vis_* branch
+  proc branch_value {root} {
+    set values [arrivals [branch_pins $root]]
+    if {[$root getName] eq "clock_vis_root"} {
+      return [tcl::mathfunc::max {*}$values]
+    }
+    return [mean $values]
+  }
+
+  # A chain of delay buffers in front of one clock input pin, at its cell
+  proc insert_delays {pin count prefix} {
+    set block_db [ord::get_db_block]
+    lassign [[$pin getInst] getLocation] x y
+    set input_net [$pin getNet]
     lappend ::changed_nets $input_net
+    set first [llength [lsearch -all -glob [lmap instance [$block_db getInsts] {$instance getName}] ${prefix}_*]]
+    for {set index $first} {$index < $first + $count} {incr index} {
+      set name ${prefix}_$index
+      set buffer [odb::dbInst_create $block_db [[ord::get_db] findMaster $::delay_buffer] $name]
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      [$buffer findITerm A] connect $input_net
+      set input_net [odb::dbNet_create $block_db ${name}_out]
+      $input_net setSigType CLOCK
+      [$buffer findITerm X] connect $input_net
+      lappend ::changed_nets $input_net
+    }
+    $pin disconnect
+    $pin connect $input_net
   }
-  $pin disconnect
-  $pin connect $input_net
-}
 
-# Each pass's delays are legalized, with every older cell locked, before the
-# branches are read again. The estimate still reads a routed delay short: at
-# the v8 trial each came out 0.23 to 0.33 ns on the final extraction, where
-# the round had read 0.19 to 0.22 ns, and the vis_* flops went to 4.405 ns.
-# So each step that the estimate reads is taken extracted_step_ratio times
-# longer. The first pass stops a delay short of the goal, and the second
-# takes each branch's own step from the first.
-set extracted_step_ratio 1.4
-proc legalize_new_cells {} {
-  set locked {}
-  foreach instance [[ord::get_db_block] getInsts] {
-    if {[dict exists $::placed $instance] && [$instance getPlacementStatus] eq "PLACED"} {
-      $instance setPlacementStatus LOCKED
-      lappend locked $instance
+  # Each pass's delays are legalized, with every older cell locked, before the
+  # branches are read again. The estimate still reads a routed delay short: at
+  # the v8 trial each came out 0.23 to 0.33 ns on the final extraction, where
+  # the round had read 0.19 to 0.22 ns, and the vis_* flops went to 4.405 ns.
+  # So each step that the estimate reads is taken extracted_step_ratio times
+  # longer. The first pass stops a delay short of the goal, and the second
+  # takes each branch's own step from the first.
+  set extracted_step_ratio 1.4
+  proc legalize_new_cells {} {
+    set locked {}
+    foreach instance [[ord::get_db_block] getInsts] {
+      if {[dict exists $::placed $instance] && [$instance getPlacementStatus] eq "PLACED"} {
+        $instance setPlacementStatus LOCKED
+        lappend locked $instance
+      }
+    }
+    set_placement_padding -masters $::tie_cell -left 1 -right 1
+    detailed_placement
+    foreach instance $locked {
+      $instance setPlacementStatus PLACED
+    }
+    estimate_parasitics -placement
+    read_extraction
+  }
+
+  # The branches are read with derates off, as scripts/check_clocks.py reads
+  # them and as the strip's own insertion was measured: read with the 1.05 late
+  # derate, the vis_* flops stood 0.19 to 0.23 ns earlier at sign-off than the
+  # round had read (trial v15: 3.855 ns read, 3.667 ns at sign-off, so no delay
+  # went in under the 4.1 ns goal), and every top branch was balanced about
+  # 0.2 ns short of the strips' registers, which came out the latest sinks
+  # (skew 0.860 ns at ss). The mode's constraints, derates with them, are read
+  # again before the repair.
+  unset_timing_derate
+  set clock_report [open $reports_dir/5_2_eco_clock.rpt w]
+  lassign [clock_goals] target vis_target
+  puts $clock_report [format "goals at ss: branches %.3f ns, vis_* latest %.3f ns" $target $vis_target]
+  puts $clock_report [format "%-12s %8s %8s %8s %7s" branch before first after delays]
+  set before [dict create]
+  set first [dict create]
+  set counts [dict create]
+  foreach root [branch_roots] {
+    set value [branch_value $root]
+    dict set before $root $value
+    set goal [expr {[$root getName] eq "clock_vis_root" ? $vis_target : $target}]
+    set count [expr {min($delay_limit, max(0, int(floor(($goal - $value) / ($delay_step * $extracted_step_ratio)))))}]
+    dict set counts $root $count
+    if {$count > 0} {
+      insert_delays [$root findITerm A] $count [$root getName]_eco_delay
     }
   }
-  set_placement_padding -masters $::tie_cell -left 1 -right 1
-  detailed_placement
-  foreach instance $locked {
-    $instance setPlacementStatus PLACED
-  }
-  estimate_parasitics -placement
-  read_extraction
-}
-
-# The branches are read with derates off, as scripts/check_clocks.py reads
-# them and as the strip's own insertion was measured: read with the 1.05 late
-# derate, the vis_* flops stood 0.19 to 0.23 ns earlier at sign-off than the
-# round had read (trial v15: 3.855 ns read, 3.667 ns at sign-off, so no delay
-# went in under the 4.1 ns goal), and every top branch was balanced about
-# 0.2 ns short of the strips' registers, which came out the latest sinks
-# (skew 0.860 ns at ss). The mode's constraints, derates with them, are read
-# again before the repair.
-unset_timing_derate
-set clock_report [open $reports_dir/5_2_eco_clock.rpt w]
-lassign [clock_goals] target vis_target
-puts $clock_report [format "goals at ss: branches %.3f ns, vis_* latest %.3f ns" $target $vis_target]
-puts $clock_report [format "%-12s %8s %8s %8s %7s" branch before first after delays]
-set before [dict create]
-set first [dict create]
-set counts [dict create]
-foreach root [branch_roots] {
-  set value [branch_value $root]
-  dict set before $root $value
-  set goal [expr {[$root getName] eq "clock_vis_root" ? $vis_target : $target}]
-  set count [expr {min($delay_limit, max(0, int(floor(($goal - $value) / ($delay_step * $extracted_step_ratio)))))}]
-  dict set counts $root $count
-  if {$count > 0} {
-    insert_delays [$root findITerm A] $count [$root getName]_eco_delay
-  }
-}
-legalize_new_cells
-set added 0
-foreach root [branch_roots] {
-  set value [branch_value $root]
-  dict set first $root $value
-  set count [dict get $counts $root]
-  set step [expr {$count > 0 ? ($value - [dict get $before $root]) / $count : $delay_step}]
-  set step [expr {max($step, 0.1) * $extracted_step_ratio}]
-  set goal [expr {[$root getName] eq "clock_vis_root" ? $vis_target : $target}]
-  set more [expr {min($delay_limit - $count, max(0, int(floor(($goal - $value) / $step + 0.5))))}]
-  # The vis_* flops never go past their goal
-  if {[$root getName] eq "clock_vis_root" && $value + $more * $step > $goal + 0.02} {
-    set more [expr {max(0, $more - 1)}]
-  }
-  if {$more > 0} {
-    insert_delays [$root findITerm A] $more [$root getName]_eco_delay
-    dict incr counts $root $more
-    incr added
-  }
-}
-if {$added > 0} {
   legalize_new_cells
-}
-foreach root [branch_roots] {
-  puts $clock_report [format "%-12s %8.3f %8.3f %8.3f %7d" [regsub {^clock_(.*)_root$} [$root getName] {\1}] \
-    [dict get $before $root] [dict get $first $root] [branch_value $root] [dict get $counts $root]]
-}
-
-# EARLY REGISTERS
-# The tree builder hangs an odd register on a buffer one level above the
-# leaves, 0.3 ns before the rest of its branch (dump_shift[2]_reg at
-# adb8017). A register that stands more than register_lead before its
-# branch's mean gets delays at its own clock pin.
-set register_lead 0.25
-foreach root [branch_roots] {
-  if {[$root getName] in {clock_sram_root clock_gates_root}} {
-    continue
-  }
-  set pins [branch_pins $root]
-  set values [arrivals $pins]
-  set branch_mean [mean $values]
-  foreach name $pins arrival $values {
-    if {$arrival < $branch_mean - $register_lead} {
-      set count [expr {max(1, int(floor(($branch_mean - $arrival) / ($delay_step * $extracted_step_ratio) + 0.5)))}]
-      set slash [string last / $name]
-      set instance [$block_db findInst [string range $name 0 [expr {$slash - 1}]]]
-      insert_delays [$instance findITerm [string range $name [expr {$slash + 1}] end]] $count \
-        clock_register_eco_[regsub -all {\W} [$instance getName] _]
-      puts $clock_report [format "%s at %.3f ns, branch mean %.3f ns: %d delays" $name $arrival $branch_mean $count]
+  set added 0
+  foreach root [branch_roots] {
+    set value [branch_value $root]
+    dict set first $root $value
+    set count [dict get $counts $root]
+    set step [expr {$count > 0 ? ($value - [dict get $before $root]) / $count : $delay_step}]
+    set step [expr {max($step, 0.1) * $extracted_step_ratio}]
+    set goal [expr {[$root getName] eq "clock_vis_root" ? $vis_target : $target}]
+    set more [expr {min($delay_limit - $count, max(0, int(floor(($goal - $value) / $step + 0.5))))}]
+    # The vis_* flops never go past their goal
+    if {[$root getName] eq "clock_vis_root" && $value + $more * $step > $goal + 0.02} {
+      set more [expr {max(0, $more - 1)}]
+    }
+    if {$more > 0} {
+      insert_delays [$root findITerm A] $more [$root getName]_eco_delay
+      dict incr counts $root $more
+      incr added
     }
   }
-}
-legalize_new_cells
+  if {$added > 0} {
+    legalize_new_cells
+  }
+  foreach root [branch_roots] {
+    puts $clock_report [format "%-12s %8.3f %8.3f %8.3f %7d" [regsub {^clock_(.*)_root$} [$root getName] {\1}] \
+      [dict get $before $root] [dict get $first $root] [branch_value $root] [dict get $counts $root]]
+  }
 
-# PORT REGISTERS
-# A register on a port path that still stands more than port_register_lead
-# before the mean of the top's port registers gets delays at its own clock pin.
-set port_register_lead 0.4
-# Port paths of core_clk: the data and handshake ports and the MBIST status,
-# not the resets, the scan ports or the test controls
-set core_clk_inputs [get_ports {link_data* link_valid* link_start* vis_ready mbist_start}]
-set core_clk_outputs [get_ports {vis_data* vis_baseline* vis_last vis_valid mbist_done mbist_fail}]
-set registers [dict create]
-foreach cell [all_registers -cells] {
-  set master [get_property $cell ref_name]
-  if {$master ne $strip_master && $master ne $sram_master} {
-    dict set registers [get_full_name $cell] 1
-  }
-}
-set port_registers [dict create]
-foreach pin [concat [get_fanout -from $core_clk_inputs -endpoints_only -flat] \
-    [get_fanin -to $core_clk_outputs -startpoints_only -flat]] {
-  set cell [get_cells -quiet -of_objects $pin]
-  if {$cell ne "" && [dict exists $registers [get_full_name $cell]]} {
-    set cell [get_full_name $cell]
-    dict set port_registers $cell 1
-  }
-}
-set register_arrivals [dict create]
-foreach register [dict keys $port_registers] {
-  set clock_pin [get_pins -quiet $register/CLK]
-  if {$clock_pin ne ""} {
-    dict set register_arrivals $register [get_property $clock_pin arrival_max_rise]
-  }
-}
-set port_mean [mean [dict values $register_arrivals]]
-puts $clock_report [format "port registers: %d, mean %.3f ns at ss" [dict size $register_arrivals] $port_mean]
-dict for {register arrival} $register_arrivals {
-  if {$arrival < $port_mean - $port_register_lead} {
-    set count [expr {int(ceil(($port_mean - $port_register_lead - $arrival) / ($delay_step * $extracted_step_ratio)))}]
-    set instance [$block_db findInst $register]
-    if {$instance eq "NULL"} {
-      set instance [$block_db findInst [string map {[ \\[ ] \\]} $register]]
+  # EARLY REGISTERS
+  # The tree builder hangs an odd register on a buffer one level above the
+  # leaves, 0.3 ns before the rest of its branch (dump_shift[2]_reg at
+  # adb8017). A register that stands more than register_lead before its
+  # branch's mean gets delays at its own clock pin.
+  set register_lead 0.25
+  foreach root [branch_roots] {
+    if {[$root getName] in {clock_sram_root clock_gates_root}} {
+      continue
     }
-    insert_delays [$instance findITerm CLK] $count clock_port_eco_[regsub -all {\W} $register _]
-    puts $clock_report [format "%s at %.3f ns: %d delays" $register $arrival $count]
+    set pins [branch_pins $root]
+    set values [arrivals $pins]
+    set branch_mean [mean $values]
+    foreach name $pins arrival $values {
+      if {$arrival < $branch_mean - $register_lead} {
+        set count [expr {max(1, int(floor(($branch_mean - $arrival) / ($delay_step * $extracted_step_ratio) + 0.5)))}]
+        set slash [string last / $name]
+        set instance [$block_db findInst [string range $name 0 [expr {$slash - 1}]]]
+        insert_delays [$instance findITerm [string range $name [expr {$slash + 1}] end]] $count \
+          clock_register_eco_[regsub -all {\W} [$instance getName] _]
+        puts $clock_report [format "%s at %.3f ns, branch mean %.3f ns: %d delays" $name $arrival $branch_mean $count]
+      }
+    }
   }
+  legalize_new_cells
+
+  # PORT REGISTERS
+  # A register on a port path that still stands more than port_register_lead
+  # before the mean of the top's port registers gets delays at its own clock pin.
+  set port_register_lead 0.4
+  # Port paths of core_clk: the data and handshake ports and the MBIST status,
+  # not the resets, the scan ports or the test controls
+  set core_clk_inputs [get_ports {link_data* link_valid* link_start* vis_ready mbist_start}]
+  set core_clk_outputs [get_ports {vis_data* vis_baseline* vis_last vis_valid mbist_done mbist_fail}]
+  set registers [dict create]
+  foreach cell [all_registers -cells] {
+    set master [get_property $cell ref_name]
+    if {$master ne $strip_master && $master ne $sram_master} {
+      dict set registers [get_full_name $cell] 1
+    }
+  }
+  set port_registers [dict create]
+  foreach pin [concat [get_fanout -from $core_clk_inputs -endpoints_only -flat] \
+      [get_fanin -to $core_clk_outputs -startpoints_only -flat]] {
+    set cell [get_cells -quiet -of_objects $pin]
+    if {$cell ne "" && [dict exists $registers [get_full_name $cell]]} {
+      set cell [get_full_name $cell]
+      dict set port_registers $cell 1
+    }
+  }
+  set register_arrivals [dict create]
+  foreach register [dict keys $port_registers] {
+    set clock_pin [get_pins -quiet $register/CLK]
+    if {$clock_pin ne ""} {
+      dict set register_arrivals $register [get_property $clock_pin arrival_max_rise]
+    }
+  }
+  set port_mean [mean [dict values $register_arrivals]]
+  puts $clock_report [format "port registers: %d, mean %.3f ns at ss" [dict size $register_arrivals] $port_mean]
+  dict for {register arrival} $register_arrivals {
+    if {$arrival < $port_mean - $port_register_lead} {
+      set count [expr {int(ceil(($port_mean - $port_register_lead - $arrival) / ($delay_step * $extracted_step_ratio)))}]
+      set instance [$block_db findInst $register]
+      if {$instance eq "NULL"} {
+        set instance [$block_db findInst [string map {[ \\[ ] \\]} $register]]
+      }
+      insert_delays [$instance findITerm CLK] $count clock_port_eco_[regsub -all {\W} $register _]
+      puts $clock_report [format "%s at %.3f ns: %d delays" $register $arrival $count]
+    }
+  }
+  close $clock_report
+  legalize_new_cells
+  read_mode_constraints $placement_mode
 }
-close $clock_report
-legalize_new_cells
-read_mode_constraints $placement_mode
 
 # REPAIR
 # Slew and capacitance to margins under their limits, with no wire bound on
@@ -393,4 +402,4 @@ global_route -end_incremental
 # here, the detailed route came out different when only the environment that
 # the session was started with changed, while a new session that reads this
 # database routes the same however it is started.
-save_stage 5_2_eco_global.odb
+save_stage ${eco_stage}_global.odb

@@ -2,7 +2,9 @@ source flow/lib/common.tcl
 source flow/lib/pdn.tcl
 source flow/lib/corners.tcl
 
-open_corner_stage 5_2_eco_global.odb
+set eco_round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
+set eco_stage [dict get {1 5_2_eco 2 5_3_eco} $eco_round]
+open_corner_stage ${eco_stage}_global.odb
 
 # DETAILED ROUTE AND ANTENNAS
 # At most three rounds of diodes, each followed by the router's pass. At
@@ -13,13 +15,13 @@ open_corner_stage 5_2_eco_global.odb
 # routed cell locked, left buffer pins with no access point (DRT-1231, v7
 # trial).
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-set route_arguments [list -output_drc $reports_dir/5_2_eco_drc.rpt -verbose 1]
+set route_arguments [list -output_drc $reports_dir/${eco_stage}_drc.rpt -verbose 1]
 detailed_route {*}$route_arguments
 for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
   repair_antennas -ratio_margin 30
   detailed_route {*}$route_arguments
 }
-check_antennas -report_file $reports_dir/5_2_eco_antennas.rpt
+check_antennas -report_file $reports_dir/${eco_stage}_antennas.rpt
 
 # FILL
 set fill_cells [lmap width {8 4 2 1} {string cat ${cell_library}__fill_ $width}]
@@ -27,4 +29,4 @@ filler_placement $fill_cells
 connect_supplies
 check_placement -verbose
 check_supply_connections
-save_stage 5_2_eco.odb
+save_stage ${eco_stage}.odb

@@ -10,7 +10,7 @@ set -euo pipefail
 
 kept=()
 for name in BLOCK BUILD_DIR SETUP_FILE CONSTRAINTS_DIR THREADS PARAMETERS STRIP_VIEWS_DIR FINAL_SOURCE \
-    VIEW VIEW_MODE VIEW_SOURCE VIEWS_DIR PDK_ROOT FLOW_HOME; do
+    VIEW VIEW_MODE VIEW_SOURCE VIEWS_DIR ECO_ROUND PDK_ROOT FLOW_HOME; do
   if [ -n "${!name+set}" ]; then
     kept+=("$name=${!name}")
   fi

@@ -88,8 +88,8 @@ MACRO_GDS = $(SRAM_KIT_DIR)/gds/$(SRAM_MASTER).gds $(STRIP_BUILD_DIR)/6_final.gd
 # strip's FINAL_SOURCE to every make below it, and '?=' then kept 5_route.odb
 # for the top: the build of 1a28ebc went to its final stage without the ECO
 # round.
-FINAL_SOURCE = 5_2_eco.odb
-eco: $(BUILD_DIR)/5_2_eco.odb
+FINAL_SOURCE = 5_3_eco.odb
+eco: $(BUILD_DIR)/5_3_eco.odb
 
 ECO_SPEF = $(BUILD_DIR)/5_route_slow.spef $(BUILD_DIR)/5_route_fast.spef
 $(ECO_SPEF) &: $(BUILD_DIR)/5_route.odb flow/correlator_core/eco_extract.tcl $(STAGE_COMMON) flow/lib/corners.tcl
@@ -105,6 +105,23 @@ $(BUILD_DIR)/5_2_eco.odb: $(BUILD_DIR)/5_2_eco_global.odb flow/correlator_core/e
   flow/lib/corners.tcl
 	rm -f $@
 	$(OPENROAD) flow/correlator_core/eco_route.tcl 2>&1 | tee $(LOG_DIR)/5_2_eco_route.log
+
+# SECOND ECO ROUND
+# Slew, capacitance, setup and hold once more, on the first round's routes
+ECO2_SPEF = $(BUILD_DIR)/5_2_eco_slow.spef $(BUILD_DIR)/5_2_eco_fast.spef
+$(ECO2_SPEF) &: $(BUILD_DIR)/5_2_eco.odb flow/correlator_core/eco_extract.tcl $(STAGE_COMMON) flow/lib/corners.tcl
+	rm -f $(ECO2_SPEF)
+	ECO_ROUND=2 $(OPENROAD) flow/correlator_core/eco_extract.tcl 2>&1 | tee $(LOG_DIR)/5_3_eco_extract.log
+
+$(BUILD_DIR)/5_3_eco_global.odb: $(BUILD_DIR)/5_2_eco.odb $(ECO2_SPEF) flow/correlator_core/eco.tcl \
+  flow/correlator_core/clock_branches.tcl $(STAGE_COMMON) flow/lib/corners.tcl
+	rm -f $@
+	ECO_ROUND=2 $(OPENROAD) flow/correlator_core/eco.tcl 2>&1 | tee $(LOG_DIR)/5_3_eco.log
+
+$(BUILD_DIR)/5_3_eco.odb: $(BUILD_DIR)/5_3_eco_global.odb flow/correlator_core/eco_route.tcl $(STAGE_COMMON) \
+  flow/lib/corners.tcl
+	rm -f $@
+	ECO_ROUND=2 $(OPENROAD) flow/correlator_core/eco_route.tcl 2>&1 | tee $(LOG_DIR)/5_3_eco_route.log
 
 # CLOCK TREE FIGURES
 clock-report: $(BUILD_DIR)/reports/6_final_clock_tree.rpt
