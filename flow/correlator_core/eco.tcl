@@ -291,24 +291,26 @@ connect_supplies
 # a net that its route took round a congested channel can stay over its
 # limits: in the build of 2a54de0 _1360_ kept 321.7 fF of wire (348.6 fF at an
 # or2_4, 12 pins at 1.964 ns of slew) through both rounds. Each net that still
-# has a slew or capacitance violation is routed again.
-sta::redirect_string_begin
-report_check_types -max_slew -max_capacitance -violators
-set violations [sta::redirect_string_end]
-set over_limits {}
-foreach line [split $violations "\n"] {
-  if {[regexp {^\s*(\S+)\s+.*\(VIOLATED\)\s*$} $line -> pin_name]} {
-    set pin [get_pins -quiet $pin_name]
-    if {[llength $pin]} {
-      set net [get_nets -quiet -of_objects $pin]
-      if {[llength $net]} {
-        dict set over_limits [sta::sta_to_db_net $net] 1
+# has a slew or capacitance violation is routed again by the second round.
+if {$eco_round == 2} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators
+  set violations [sta::redirect_string_end]
+  set over_limits {}
+  foreach line [split $violations "\n"] {
+    if {[regexp {^\s*(\S+)\s+.*\(VIOLATED\)\s*$} $line -> pin_name]} {
+      set pin [get_pins -quiet $pin_name]
+      if {[llength $pin]} {
+        set net [get_nets -quiet -of_objects $pin]
+        if {[llength $net]} {
+          dict set over_limits [sta::sta_to_db_net $net] 1
+        }
       }
     }
   }
+  utl::info FLW 145 "[dict size $over_limits] nets over their slew or capacitance limits are routed again"
+  lappend changed_nets {*}[dict keys $over_limits]
 }
-utl::info FLW 145 "[dict size $over_limits] nets over their slew or capacitance limits are routed again"
-lappend changed_nets {*}[dict keys $over_limits]
 
 # LEGALIZATION
 # Cells that were placed before the round are locked while the new and
