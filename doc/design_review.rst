@@ -195,7 +195,7 @@ has not been made yet is marked "not run yet".
        pins of one net whose tree buffer stood 622 um from its registers; 1a28ebc
        also moves registers far from their buffer to a copy, and the build of
        886318c reads 148.7 ps with no pin over 150 ps at tt (``runs/core_build_886318c.rst``), as
-       does the build of 54527d1 (``runs/core_build.rst``). Closed.
+       does the build of 54527d1 (``runs/core_build_54527d1.rst``). Closed.
    * - C2
      - Clock skew across both levels 0.892 ns at ss against 0.8 ns (adb8017), from
        an early MBIST flop of station 6 to a late flop of station 2, both in trees
@@ -215,7 +215,7 @@ has not been made yet is marked "not run yet".
        them with derates off, and the build of 886318c reads 0.689 ns at ss and
        0.251 ns at ff, the ``vis_*`` flops at 3.825 to 3.840 ns
        (``runs/core_build_886318c.rst``); the build of 54527d1 reads 0.687 ns and
-       0.250 ns, the ``vis_*`` flops at 3.827 to 3.841 ns (``runs/core_build.rst``). Closed.
+       0.250 ns, the ``vis_*`` flops at 3.827 to 3.841 ns (``runs/core_build_54527d1.rst``). Closed.
    * - C3
      - 87 pins over the 1.5 ns slew limit and 6 over capacitance at ss (adb8017), on
        14 nets of small drivers loaded with up to 22 antenna diodes.
@@ -227,7 +227,7 @@ has not been made yet is marked "not run yet".
        to 130 um beyond its one gate (3.3 mm of route); 03ce702 removes such diodes,
        and trial v10 read 27 slew and 4 capacitance misses. With the bands' groups
        removed (612b507) the build of c3ca4c8 read 2 slew pins on one detoured net
-       and none over capacitance, and the builds of 886318c and 54527d1 read no pin over either limit (``runs/core_build.rst``). Closed.
+       and none over capacitance, and the builds of 886318c and 54527d1 read no pin over either limit (``runs/core_build_54527d1.rst``). Closed.
    * - C4
      - The antenna rounds at global route ended with 11 overflowed gcells
        (6cb265c), so detailed routing started with overflow.
@@ -311,7 +311,7 @@ has not been made yet is marked "not run yet".
        check, since its core's views came out a few ps from those of the build of
        886318c, and
        the core's sign-off and the project's checks ran by hand once its views
-       were committed (``runs/core_build.rst``). The README's figures are those of
+       were committed (``runs/core_build_54527d1.rst``). The README's figures are those of
        54527d1. Closed.
    * - C10
      - The timing views of both levels were written with no wire parasitics: the
@@ -335,7 +335,7 @@ has not been made yet is marked "not run yet".
        20 chains of 1,068 to 1,069 flops, each flushed (``runs/strip_budgets.rst``).
        Run again with db7abc8 on the placed top of the build of 54527d1, the scan
        stage wrote a database equal byte for byte to that build's
-       (``runs/core_build.rst``). Closed.
+       (``runs/core_build_54527d1.rst``). Closed.
    * - C12
      - The top uses more than the strip's setup budgets on 9 of 11 port groups
        (adb8017, 886318c, 54527d1), by up to 4.7 ns on the stream outputs: the
@@ -363,7 +363,7 @@ has not been made yet is marked "not run yet".
        register by name near the mean arrival (836e3ae).
      - ``runs/build_repeat.rst``: three split routes on one database with
        different environments and paths gave one database byte for byte; the
-       release build and its check build (``runs/core_build.rst``)
+       release build and the clean build beside it (``runs/core_build.rst``)
        (``top_build_repeats``).
    * - C14
      - The flat sessions read each level's SPEF on its own, so 1,102 drivers

@@ -39,7 +39,7 @@ must therefore run before each level's sign-off run.
 
 Every view is written by ``flow/lib/views.tcl``, each corner and each mode in an
 openroad session of its own. The committed views and the sizes below come from the build of 54527d1
-(``runs/core_build.rst``); sizes are in decimal kB and MB. On an earlier build (adb8017), ``make handoff
+(``runs/core_build_54527d1.rst``); sizes are in decimal kB and MB. On an earlier build (adb8017), ``make handoff
 THREADS=4`` took 2 min 21 s with every view written afresh, and about 5 s when
 they were up to date.
 

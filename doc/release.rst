@@ -8,7 +8,7 @@ with the records of the build of 54527d1. It holds the
 partition and eight ``sky130_sram_1kbyte_1rw1r_32x256_8`` macros, in sky130hd at
 80 MHz, laid out and run through sign-off at both levels. The figures below come
 from the build of 54527d1: ``make signoff`` from a clean checkout of 54527d1
-(``runs/core_build.rst``), with the core's views from that build committed at
+(``runs/core_build_54527d1.rst``), with the core's views from that build committed at
 558dc08 before its sign-off run, and the release bars from ``signoff run
 --release`` on that build's databases. The release commit differs from 54527d1 in
 records, the committed views, ``signoff/pending`` and db7abc8, a fix to the
@@ -132,7 +132,7 @@ Sign-off
      - 136; at most 180 cycles; at most 4,000 cycles
      - 136; 157 cycles; 2,566 cycles
 
-The records are ``runs/core_build.rst`` and ``runs/signoff.csv``; the paths and
+The records are ``runs/core_build_54527d1.rst`` and ``runs/signoff.csv``; the paths and
 reports are in ``runs/reports_54527d1/``.
 
 Open items

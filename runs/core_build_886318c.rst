@@ -2,7 +2,7 @@ The build of 886318c: both levels to sign-off
 =============================================
 
 The build that release 1.0's first figures came from, at c4bbc2f. The README's figures now come
-from the build of 54527d1, a clean checkout of one commit (``core_build.rst``).
+from the build of 54527d1, a clean checkout of one commit (``core_build_54527d1.rst``).
 
 How it was built
 ----------------

@@ -432,7 +432,7 @@ registers 0.369 ns. The clock check passed: skew 0.687 ns at ss (3.827 to
 4.514 ns, the ``vis_*`` flops at 3.827 to 3.841 ns) and 0.250 ns at ff. The
 build's own round on the same database gave the figures in
 ``core_build_886318c.rst``, 0.003 ns apart in setup; the build of 54527d1,
-from a clean checkout, gave v16's figures to the ps (``core_build.rst``).
+from a clean checkout, gave v16's figures to the ps (``core_build_54527d1.rst``).
 
 SRAM read path
 --------------

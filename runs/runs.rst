@@ -369,7 +369,7 @@ top. A dash means the stage did not produce that figure.
      - 0 after the repair route, 4 after the antenna rounds
      - 0 routing violations, 0 antenna nets, drc and lvs clean
      - 193,790 (standard cells)
-     - ``core_build.rst``, 54527d1 (views at 558dc08)
+     - ``core_build_54527d1.rst``, 54527d1 (views at 558dc08)
    * - Strip and top, the build of the strip's new port budgets (branch ``budgets``, 5749707 taken on to 255c4ad, ``THREADS=6``)
      - both levels SIGNOFF PASS, also with ``--release``, once each level's views were committed; project checks pass; ``dump_shift`` 0.208 ns over its new budget
      - +1.153

@@ -23,7 +23,7 @@ levels from synthesis to GDS. Its make target stopped at the core's rebuilt
 check, since the core's views came out a few ps from the committed ones, those
 of the build of 886318c; the new views were committed (558dc08)
 and the core's sign-off run and the project's checks ran by hand on the same
-checkout (runs/core_build.rst). Release 1.0 is commit f069ad1; its notes,
+checkout (runs/core_build_54527d1.rst). Release 1.0 is commit f069ad1; its notes,
 with the items still open, are doc/release.rst.
 
 Release 1.0 does not pass its own `make signoff` from a clean checkout. A
@@ -46,7 +46,7 @@ placement use ideal clocks, and figures through an SRAM rest on its
 typical-only model, so both are estimates. "Top sign-off" is
 `signoff run signoff/correlator_core.toml --record` (signoff 1.6d) on the build of 54527d1,
 with the core views from that build (558dc08), recorded in
-runs/signoff.csv and runs/core_build.rst; "strip sign-off" is the strip's run in
+runs/signoff.csv and runs/core_build_54527d1.rst; "strip sign-off" is the strip's run in
 the same build.
 
 | Target | Specification | Measured | Run | Commit |
@@ -56,7 +56,7 @@ the same build.
 | MBIST run time | at most 4,000 cycles | 2,566 cycles | `signoff` bench, `test=mbist,seed=5` | 931de6c, again at 54527d1 |
 | Cells at first synthesis | about 85,500 | 86,101 at `ACC_WIDTH` 28 | runs/cells.rst | 931de6c |
 | Strip sign-off | SIGNOFF PASS | SIGNOFF PASS, setup +1.516 ns, hold +0.071 ns at ff, 22.8 mW; also with `--release` | strip sign-off, runs/signoff.csv | 54527d1, as at 8a241ac, ed3dd77, 7772b50, c3ca4c8 and 1a28ebc |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks passed | top sign-off, runs/core_build.rst | 54527d1 (views at 558dc08) |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks passed | top sign-off, runs/core_build_54527d1.rst | 54527d1 (views at 558dc08) |
 | Top setup and hold, every mode, ss/tt/ff | met | setup +0.914 ns (ss), hold +0.186 ns (ff) | top sign-off | 54527d1 |
 | Top DRC, LVS, antennas, routing | clean | clean, strips and SRAMs as black boxes | top sign-off | 54527d1 |
 | Top slew and capacitance | Liberty and SDC limits | none over, every mode and corner that the check reads | top sign-off | 54527d1 |
