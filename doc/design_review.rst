@@ -349,8 +349,11 @@ has not been made yet is marked "not run yet".
        the branch passes sign-off at both levels, and ``make port-budgets`` on it
        keeps 10 of the 11 groups within them; ``dump_shift`` is over by 0.208 ns on one
        pin, ``u_strip3/dump_shift[1]`` (4.208 against 4.0 ns), since the new top's
-       placement lengthened that net (``runs/strip_budgets.rst``). Not in release
-       1.0, since the new budgets change the strip; open (``strip_port_budgets``).
+       placement lengthened that net (``runs/strip_budgets.rst``). Budgets split
+       from one cycle on the top's use with the joined SPEF, with the top's
+       drivers and loads (0ef5906, doc/integration.rst): ``make port-budgets``
+       on the build of 2a54de0 finds every group within its budget, setup and
+       hold, in every mode (``runs/core_build.rst``). Closed.
    * - C13
      - The top's build did not repeat: a clean build of 6bf6398 failed the
        core's rebuilt check, and the builds fell into two sets of figures

@@ -1,6 +1,113 @@
+=============
+Release notes
+=============
+
+Candidate for release 1.1
 =========================
-Release 1.0 release notes
-=========================
+
+Release 1.1 has not been made. Its candidate is the build of 2a54de0
+(``runs/core_build.rst``): the strip passes sign-off, also inside ``make
+signoff`` from a clean checkout of 6f0fece, and every strip port group is
+within its budget at the top, but the top's sign-off fails on one net over its
+slew and capacitance limits. Release 1.0 stays the last signed-off release.
+
+What changed from 1.0, and why
+------------------------------
+
+- A build that repeats. A clean build of 6bf6398 failed the core's rebuilt
+  check, since the ECO round's detailed route changed with the environment
+  that its session was started with. The route now runs in a session of its
+  own, every openroad session starts in a fixed environment, and the port
+  delays count from a reference register by name, which a few ps cannot change
+  (``runs/build_repeat.rst``).
+- Flat parasitics joined at the strip pins. Every flat session reads one SPEF
+  in which each net across a strip pin is one network, and stops on a
+  partially annotated driver (``runs/flat_parasitics.rst``).
+- Strip port budgets split from one cycle on the top's use, each share with a
+  stated margin, and each input group's driver and output group's load taken
+  from the top (doc/integration.rst).
+- Overflow after the antenna rounds: the global route stage routes the nets of
+  each overflowed gcell again, up to three passes.
+- ECO rounds: the placement check after legalization reads tie cells without
+  their padding, and a second round repairs slew, capacitance, setup and hold
+  on the first round's routes and routes again any net still over a limit.
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0 (build of 54527d1)
+     - Build of 2a54de0
+   * - Strip sign-off
+     - SIGNOFF PASS
+     - SIGNOFF PASS, 30 checks, inside ``make signoff`` of 6f0fece
+   * - Strip setup at ss; hold at ff
+     - +1.516; +0.071 ns
+     - +1.374; +0.080 ns
+   * - Strip clock skew; power
+     - 0.352 ns; 22.8 mW
+     - 0.285 ns; 23.1 mW
+   * - Top sign-off
+     - SIGNOFF PASS, 31 checks
+     - SIGNOFF FAIL on ``electrical`` (one net), 29 checks passed; ``levels`` failed
+       only because that checkout's strip run had failed ``rebuilt``
+   * - Top setup at ss; hold at ff
+     - +0.914; +0.186 ns
+     - +0.458; +0.200 ns
+   * - Top clock pin slew at tt; port registers from their mean
+     - 148.7 ps; 0.369 ns
+     - 149.2 ps; 0.403 ns
+   * - Top power; placed cells; cell area; wire
+     - 211.1 mW; 13,973; 193,790 um2; 1.414 m
+     - 211.8 mW; 14,098; 193,596 um2; 1.408 m
+   * - Clock insertion and skew across both levels, ss
+     - at most 4.514 ns; 0.687 ns
+     - at most 4.631 ns; 0.799 ns (limit 0.8)
+   * - ``vis_*`` flops at ss
+     - 3.827 to 3.841 ns
+     - 3.832 to 3.852 ns
+   * - Flat timing, worst setup at ss; hold at ff
+     - +0.838; +0.071 ns, each level's SPEF on its own
+     - +0.458; +0.080 ns, joined SPEF
+   * - Partially annotated drivers in a flat session
+     - 1,102
+     - 0
+   * - Strip port groups over their budget
+     - 9 of 11 (setup)
+     - none, setup and hold, every mode
+   * - Overflow at the start of detailed routing
+     - 4 units
+     - 1 unit
+   * - Static IR, VPWR and VGND
+     - 0.056%; 0.060%
+     - 0.057%; 0.061%
+   * - Scan
+     - 20 chains of 1,068 to 1,069 flops, flushed
+     - the same
+
+The build of 2a54de0's figures are from its sign-off runs and ``make
+project-checks`` on the checkout at b6841ac with the core views of 506c887
+(``runs/core_build.rst``).
+
+Open
+----
+
+- ``correlator_core:electrical:*``: ``_1360_`` (or2_4 ``_4653_``) at 348 fF
+  against 326.9 fF, 12 pins at 1.962 ns of slew at ss, routed round the
+  congested SRAM channel. Neither ECO round nor the reroute changed it, since
+  the repair's estimate does not see the detour.
+- ``core_global_route_overflow``: 1 unit of overflow at the start of detailed
+  routing (3 after the antenna rounds, before the new passes).
+- ``top_build_repeats``: two clean builds agree byte for byte through the
+  top's detailed route; no two clean builds of one commit have been compared
+  through the ECO rounds and the views.
+- ``sram_output_diffusion`` and the three mutant rows, as in 1.0.
+
+Release 1.0
+===========
 
 Release 1.0 of Bellinghamite-XC is commit f069ad1, which brings these notes
 with the records of the build of 54527d1. It holds the
@@ -18,7 +125,7 @@ on across two commits; this release replaces it, and its figures are within a
 few ps of c4bbc2f's.
 
 A clean build of 6bf6398 fails the core's rebuilt check
-========================================================
+--------------------------------------------------------
 
 6bf6398 is release 1.0 with README and pending-row edits only. A clean
 checkout of it, built with ``make signoff THREADS=6`` on a machine of the same
@@ -50,7 +157,7 @@ fails its own ``make signoff``, and the statement that its top's build repeats
 from a clean start is withdrawn.
 
 Status
-======
+------
 
 Both levels give SIGNOFF PASS: ``correlator_core`` with 31 checks passed and
 ``correlator_strip`` with 29, and both with ``--release``. The project's own
@@ -60,7 +167,7 @@ ss), scan flush and lengths (20 chains of 1,068 to 1,069 flops), flat timing in
 every mode at ss and ff, and the IR split (0.056% and 0.060% of 3%).
 
 What is in 1.0
-==============
+--------------
 
 - The RTL, frozen at 4307312, with the reference model, the self-checking
   bench, its mutant draws and coverage (``rtl/``, ``model/``, ``tb/``).
@@ -74,7 +181,7 @@ What is in 1.0
 - The run records and their pictures (``runs/``).
 
 Building
-========
+--------
 
 From a clean checkout, with the tools that the README lists::
 
@@ -102,7 +209,7 @@ write the scan chain table and the timing reports. ``signoff run --release``
 on each level's configuration gives the release bars.
 
 Sign-off
-========
+--------
 
 .. list-table::
    :header-rows: 1
@@ -136,7 +243,7 @@ The records are ``runs/core_build_54527d1.rst`` and ``runs/signoff.csv``; the pa
 reports are in ``runs/reports_54527d1/``.
 
 Open items
-==========
+----------
 
 Each is a row of ``signoff/pending``, the project's one list of open items,
 where the row gives its attempts.
@@ -166,7 +273,7 @@ where the row gives its attempts.
   found. No rebuild of the release commit has run.
 
 Hand-off
-========
+--------
 
 .. list-table::
    :header-rows: 1

@@ -122,6 +122,41 @@ Fix
   (``constraints/port_reference.tcl``), not the register nearest the mean,
   which another register a fraction of a ps closer replaces.
 
+Two clean builds
+----------------
+
+A clean clone of 2a54de0 (the build of 2a54de0, ``core_build.rst``) and a clean
+clone of 6f0fece, which adds to it only the ECO round's placement check fix
+(fa2c9cd) and the strip's views, ran side by side at THREADS=6, each beside
+the other and beside other jobs, with an empty HOME:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Output
+     - Compared as
+     - Result
+   * - Strip ``5_route.odb``, ``6_final.odb``
+     - bytes
+     - equal
+   * - Strip views
+     - the sign-off's rebuilt check, inside ``make signoff`` of 6f0fece
+     - equal (SIGNOFF PASS, 30 checks)
+   * - Top ``1_synth.v`` to ``5_1_grt.odb``, ``5_1_grt.guide``
+     - bytes
+     - equal
+   * - Top ``5_route.odb``
+     - bytes
+     - equal
+   * - Top ``5_route_slow.spef``
+     - text without the date
+     - equal
+
+The first build's ECO rounds ran in its checkout taken on to b6841ac (see
+``core_build.rst``), so the two have not been compared through the ECO rounds
+and the views, and ``top_build_repeats`` stays open until two clean builds of
+one commit are.
+
 Not done
 --------
 

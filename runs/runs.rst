@@ -379,3 +379,12 @@ top. A dash means the stage did not produce that figure.
      - 0 routing violations, 0 antenna nets, drc and lvs clean
      - 193,753 (standard cells)
      - ``strip_budgets.rst``, branch ``budgets`` at 255c4ad
+   * - Strip and top, the build of 2a54de0 (a clean checkout, ``THREADS=6``; ECO rounds again at b6841ac in the same checkout)
+     - strip SIGNOFF PASS (inside ``make signoff`` of 6f0fece); top SIGNOFF FAIL on one net's slew and capacitance; project checks pass; every strip port group within its budget
+     - +0.458
+     - 0.00
+     - +0.200 (ff)
+     - 8 after the repair route, 3 after the antenna rounds, 1 after the reroute passes
+     - 0 routing violations, drc and lvs clean
+     - 193,596 (standard cells)
+     - ``core_build.rst``, 2a54de0 (views at 506c887)

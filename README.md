@@ -26,6 +26,16 @@ and the core's sign-off run and the project's checks ran by hand on the same
 checkout (runs/core_build_54527d1.rst). Release 1.0 is commit f069ad1; its notes,
 with the items still open, are doc/release.rst.
 
+Since 1.0 the flow and constraints have changed, and the build of 2a54de0
+(runs/core_build.rst) is the candidate for release 1.1. Its strip gives
+SIGNOFF PASS inside `make signoff` from a clean checkout of 6f0fece, with
+views equal to the committed ones, and its strip port budgets now hold at the
+top in every mode. Its top fails sign-off on one net over its slew and
+capacitance limits (`correlator_core:electrical:*` in signoff/pending), so
+release 1.1 has not been made and 1.0 stays the last signed-off release. Two
+clean builds of that flow gave the same databases byte for byte through the
+top's detailed route (runs/build_repeat.rst).
+
 Release 1.0 does not pass its own `make signoff` from a clean checkout. A
 clean checkout of 6bf6398 (release 1.0 with README and pending-row edits
 only), built with `make signoff THREADS=6` on a machine of the same kind with
@@ -108,22 +118,26 @@ changed nets.
 Open, each listed in signoff/pending with its figure, the project's one list
 of open items:
 
+- One net of the top of the build of 2a54de0, `_1360_` in the SRAM block,
+  over its limits at ss: 348 fF against 326.9 fF and 1.962 ns of slew on 12
+  pins. Its route runs round the congested channel between the SRAM rows,
+  which the repair does not see (`correlator_core:electrical:*`).
 - Global route overflow before detailed routing: the antenna rounds end with
-  4 overflowed gcells in the build of 54527d1, as in that of 886318c (34 in
-  the build of c3ca4c8); the router's report names one, in the east band
-  beside the collector. Detailed routing reaches 0 violations
-  (`core_global_route_overflow`).
-- The strip's port budgets against the top's use (`strip_port_budgets`): the
-  top uses more than the strip's setup budgets on 9 of 11 groups. Budgets set
-  from that use are on the branch `budgets`, whose build passes sign-off at
-  both levels (runs/strip_budgets.rst); they are not in this release, since
-  they change the strip and so every figure here.
-- The flat session's boundary wires (`flat_timing_boundary_parasitics`).
+  3 units of overflow in the SRAM block in the build of 2a54de0, and the new
+  reroute passes take them to 1 (`core_global_route_overflow`).
+- The top's build repeats through detailed routing in two clean builds; the
+  views of two clean builds of one commit have not been compared yet
+  (`top_build_repeats`).
 - The SRAM abstract's output diffusion is a lower bound taken from the
   standard cells, not measured from the macro (`sram_output_diffusion`).
 - Three kinds of mutant that no port can show: the bridge's redundant return
   to idle on a ring reset, the resets of the cells' stream flops, and the
   accumulator's upper bits beyond the longest block.
+
+Closed since 1.0: the strip's port budgets, split from one cycle on the top's
+use with the joined parasitics, with the top's drivers and loads (every group
+within its budget on the build of 2a54de0, runs/core_build.rst), and the flat
+sessions' boundary wires (`scripts/join_spef.py`, runs/flat_parasitics.rst).
 
 Known weaknesses, not in the sign-off's checks:
 
@@ -138,9 +152,16 @@ Known weaknesses, not in the sign-off's checks:
   route.
 - Both IR figures assume ideal supplies at the level's pins: the top's at its
   met5 straps, not at the chip's bumps.
-- Flat timing and the clock check read each level's SPEF on its own, so the
-  part of a net beyond a strip pin has no wire (row
-  `flat_timing_boundary_parasitics`).
+- The ECO rounds' global route runs in a session that starts from a routed
+  database, and there the incremental router sees only the nets it routes,
+  not the others' use (a probe on the build of 54527d1 read a demand of 368
+  tracks for 10 nets on an otherwise empty grid). The changed nets' guides
+  therefore ignore congestion, and detailed routing alone avoids it.
+- The joined SPEF keeps each level's coupling as it was extracted, so the
+  coupling between a top wire and a strip wire across the strip's edge is in
+  neither file.
+- The clock check's skew at ss is 0.799 ns on the build of 2a54de0, against
+  its 0.8 ns limit.
 
 ## Hand-off
 
