@@ -38,8 +38,9 @@ commit fails the level's sign-off. ``make handoff-strip`` and ``make handoff-cor
 must therefore run before each level's sign-off run.
 
 Every view is written by ``flow/lib/views.tcl``, each corner and each mode in an
-openroad session of its own. The committed views and the sizes below come from the build of 54527d1
-(``runs/core_build_54527d1.rst``); sizes are in decimal kB and MB. On an earlier build (adb8017), ``make handoff
+openroad session of its own. The committed views and the sizes below come from the build of 2a54de0
+(``runs/core_build.rst``), whose top fails sign-off on one net, so they are not a release's; sizes are
+in decimal kB and MB. On an earlier build (adb8017), ``make handoff
 THREADS=4`` took 2 min 21 s with every view written afresh, and about 5 s when
 they were up to date.
 
@@ -89,15 +90,15 @@ Deliverables
      - cell ``correlator_core``
    * - Constraints, ``func``
      - ``views/correlator_core/correlator_core__func.sdc``
-     - 476.7 kB
+     - 480.8 kB
      - design ``correlator_core``
    * - Constraints, ``shift``
      - ``views/correlator_core/correlator_core__shift.sdc``
-     - 293.6 kB
+     - 297.7 kB
      - design ``correlator_core``
    * - Constraints, ``mbist``
      - ``views/correlator_core/correlator_core__mbist.sdc``
-     - 476.7 kB
+     - 480.8 kB
      - design ``correlator_core``
    * - Netlist
      - ``build/correlator_core/6_final.v``
@@ -109,11 +110,11 @@ Deliverables
      - module ``correlator_core``
    * - SPEF, ss, tt, ff
      - ``build/correlator_core/6_final_<corner>.spef``
-     - 22.2, 22.0 and 21.7 MB
+     - 22.3, 22.1 and 21.9 MB
      - design ``correlator_core``
    * - GDS
      - ``build/correlator_core/6_final.gds``
-     - 77.3 MB
+     - 77.4 MB
      - cell ``correlator_core``
 
 The corners are ``ss_100C_1v60``, ``tt_025C_1v80`` and ``ff_n40C_1v95``. The

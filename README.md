@@ -202,7 +202,7 @@ The test command, which CI runs through `.ci/run`:
     make test
 
 It runs the model's directed cases, the two-node ring test, the four-state
-Icarus run, `signoff run --only lock,design,bench,coverage,mutants` on both
+Icarus run, the SPEF join's bad-input cases, `signoff run --only lock,design,bench,coverage,mutants` on both
 levels, the strip's flow through placement with `signoff run --early`, the
 floorplan check, the endpoint check's bad inputs and the global route
 stage's overflow count on a table and on output without one, then the top's flow
@@ -226,8 +226,12 @@ driven by make. Each stage saves its database in `build/BLOCK`:
     make scan-table timing-reports
     make test-checks
 
-The top's route is followed by one ECO round (`make eco BLOCK=correlator_core`,
-5_2_eco.odb) on its extraction, and the final stage reads it. `make signoff`
+The top's route is followed by two ECO rounds on its extraction (`make eco
+BLOCK=correlator_core`, 5_2_eco.odb and 5_3_eco.odb), each routing its changed
+nets in a session of its own, and the final stage reads the second. Every
+openroad session starts in a fixed environment (flow/lib/openroad.sh), so a
+stage's result does not depend on who runs it. The flat sessions at the top
+read one SPEF a corner joined across the strip pins (`make flat-parasitics`). `make signoff`
 runs all of it from a clean checkout, both levels to GDS, their hand-off views
 and sign-off runs, and the project's checks, at a pinned thread count
 (`THREADS=6` for the build of 54527d1); with `SIGNOFF_ARGS=--record` the sign-off figures go to
