@@ -38,6 +38,7 @@
       "+test=workload +seed=1",
       "+test=backpressure +seed=2",
       "+test=delays +seed=3",
+      "+test=extremes +seed=12",
       "+test=framing +seed=4",
       "+test=mbist +seed=5",
       "+test=mbist_fail +seed=6 +sram_stuck_station=5 +sram_stuck_address=200 +sram_stuck_bit=31 +sram_stuck_value=1",
