@@ -8,7 +8,8 @@ work. S1 to S4 were found later, by working cases through the fixed plan. Every 
 is written into the plan and the interface document. C1 to C10 are the closure
 classes of the routed top at adb8017 and what its records showed, and C11 and
 C12 what later builds showed, each with the run that closes it or the row in
-``signoff/pending`` that keeps it open. A serious fault gives wrong
+``signoff/pending`` that keeps it open. V1 is a gap in the bench that a mutant
+draw showed. A serious fault gives wrong
 visibilities, a lost or corrupted register access, or a design that cannot meet a
 target. A minor one is a gap in the plan with an obvious fix.
 
@@ -351,3 +352,21 @@ has not been made yet is marked "not run yet".
        pin, ``u_strip3/dump_shift[1]`` (4.208 against 4.0 ns), since the new top's
        placement lengthened that net (``runs/strip_budgets.rst``). Not in release
        1.0, since the new budgets change the strip; open (``strip_port_budgets``).
+   * - V1
+     - The core ``--seed 3`` mutant draw left ``'~|high[BASE +: position]'`` stuck
+       at 0 over bits 17 to 19 of the borrow into bit 20 in
+       ``u_strip2.g_row[1].g_column[16].u_cell.u_real_adder``. Its error appears
+       when the half sum falls past -2\ :sup:`17` and is undone when it falls past
+       -2\ :sup:`18`, so a block that takes the sum past both hides it. No run
+       stopped that cell's sum between the two or turned it back at
+       2\ :sup:`17`, and blocks that end at both extremes of every sum hide it
+       as well.
+     - minor
+     - ``test=extremes,seed=12`` at both levels: eight blocks of MAX_BLOCK_LENGTH
+       that take every cross sum to both extremes, and eleven blocks of 14,700
+       samples that stop every sum just past 2\ :sup:`17` of its half or turn it
+       back there.
+     - ``test=extremes,seed=12``, which catches that mutant in the core
+       ``--seed 3`` draw at 6391436 (``runs/accumulator_extremes.rst``). A turn
+       back across 2\ :sup:`18` of the half is not made in every cell, and
+       mutants that need one stay open (``accumulator_adder_upper_bits``).

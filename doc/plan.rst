@@ -654,8 +654,13 @@ plusargs.
        count and its clearing
    * - ``test=delays,seed=3``
      - delays 0 and 500, delays written while enabled, a new run over words left by
-       the previous one, mixed delays, and two full-scale blocks of
-       MAX_BLOCK_LENGTH
+       the previous one, mixed delays, and three full-scale blocks of
+       MAX_BLOCK_LENGTH, each with a random set of inputs negated part way through
+   * - ``test=extremes,seed=12``
+     - eight blocks of MAX_BLOCK_LENGTH that take every cross sum to both ends of
+       its real and imaginary range, and eleven blocks of 14,700 samples that stop
+       every sum just past 2\ :sup:`17` of its half or turn it back there
+       (``runs/accumulator_extremes.rst``)
    * - ``test=framing,seed=4``
      - invalid samples, early starts at full scale, a missing start, mismatched
        stations, starts without valid samples, and a disable in mid-block at full
