@@ -107,6 +107,12 @@ times its own processor time, and the runs go shortest first, so the new run onl
 runs for a mutant that the other eleven miss. The bench entry's ``seconds`` (40)
 is not read by the sign-off. The run's watchdog is 6.0 ms.
 
+At 60ddaa2 ``signoff run signoff/correlator_core.toml --only
+lock,design,bench,coverage -j 3 --out build/core_bench`` passed design, bench and
+coverage (lines 98.6%, branches 97.9%), with the new run at 29.9 s and all runs
+at 59.2 s. The same check of ``signoff/correlator_strip.toml`` passed (lines and
+branches 100%), with the new run at 24.7 s and all runs at 43.7 s.
+
 Mutant draws
 ------------
 
