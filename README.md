@@ -134,7 +134,9 @@ of open items:
   to idle on a ring reset, the resets of the cells' stream flops, and the
   accumulator's upper bits beyond the longest block.
 
-Closed since 1.0: the strip's port budgets, split from one cycle on the top's
+Closed since 1.0: the bench run `test=extremes,seed=12` at both levels, which
+catches the core `--seed 3` accumulator survivor (runs/accumulator_extremes.rst);
+the strip's port budgets, split from one cycle on the top's
 use with the joined parasitics, with the top's drivers and loads (every group
 within its budget on the build of 2a54de0, runs/core_build.rst), and the flat
 sessions' boundary wires (`scripts/join_spef.py`, runs/flat_parasitics.rst).
