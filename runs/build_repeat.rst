@@ -151,11 +151,15 @@ the other and beside other jobs, with an empty HOME:
    * - Top ``5_route_slow.spef``
      - text without the date
      - equal
+   * - Top ``5_2_eco.odb``, after the first ECO round and its route
+     - bytes
+     - equal
 
-The first build's ECO rounds ran in its checkout taken on to b6841ac (see
-``core_build.rst``), so the two have not been compared through the ECO rounds
-and the views, and ``top_build_repeats`` stays open until two clean builds of
-one commit are.
+The first build ran its first ECO round in its checkout brought to fa2c9cd,
+the code that the second build ran, and both wrote the same database. Its
+second ECO round (b6841ac) has no counterpart in the second build, so the two
+have not been compared through the final stage and the views, and
+``top_build_repeats`` stays open until two clean builds of one commit are.
 
 Not done
 --------
