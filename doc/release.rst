@@ -101,9 +101,9 @@ Open
   the repair's estimate does not see the detour.
 - ``core_global_route_overflow``: 1 unit of overflow at the start of detailed
   routing (3 after the antenna rounds, before the new passes).
-- ``top_build_repeats``: two clean builds agree byte for byte through the
-  top's detailed route; no two clean builds of one commit have been compared
-  through the ECO rounds and the views.
+- ``top_build_repeats``: two builds agree byte for byte through the first ECO
+  round; no two clean builds of one commit have been compared through the
+  final stage and the views.
 - ``sram_output_diffusion`` and the three mutant rows, as in 1.0.
 
 Release 1.0

@@ -33,8 +33,8 @@ views equal to the committed ones, and its strip port budgets now hold at the
 top in every mode. Its top fails sign-off on one net over its slew and
 capacitance limits (`correlator_core:electrical:*` in signoff/pending), so
 release 1.1 has not been made and 1.0 stays the last signed-off release. Two
-clean builds of that flow gave the same databases byte for byte through the
-top's detailed route (runs/build_repeat.rst).
+builds of that flow gave the same databases byte for byte through the top's
+first ECO round (runs/build_repeat.rst).
 
 Release 1.0 does not pass its own `make signoff` from a clean checkout. A
 clean checkout of 6bf6398 (release 1.0 with README and pending-row edits
@@ -125,7 +125,7 @@ of open items:
 - Global route overflow before detailed routing: the antenna rounds end with
   3 units of overflow in the SRAM block in the build of 2a54de0, and the new
   reroute passes take them to 1 (`core_global_route_overflow`).
-- The top's build repeats through detailed routing in two clean builds; the
+- The top's build repeats through the first ECO round in two builds; the
   views of two clean builds of one commit have not been compared yet
   (`top_build_repeats`).
 - The SRAM abstract's output diffusion is a lower bound taken from the
