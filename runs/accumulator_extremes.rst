@@ -221,10 +221,10 @@ out of reach. All of this stays in ``accumulator_adder_upper_bits``.
 Not run
 -------
 
-- Gate-level simulation. This clone has no netlists. The sign-off repeats every
-  run on two netlists from four starts, so the new run adds eight gate-level
-  runs of 427,562 cycles to ``make signoff``.
-- The lock check, which read N/A, since no ``../shared/lock`` stands beside this
-  clone. The locked limit files equal the committed ones.
+- Gate-level simulation. The checkout these runs used had no netlists. The
+  sign-off repeats every run on two netlists from four starts, so the new run
+  adds eight gate-level runs of 427,562 cycles to ``make signoff``.
+- The lock check, which read N/A in that checkout, which had no lock to compare
+  with.
 - Mutant draws other than the four above, and the strip's bench check on its own
   (the strip draws run every bench run with no mutant first, and each passed).
