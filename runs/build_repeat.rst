@@ -154,12 +154,15 @@ the other and beside other jobs, with an empty HOME:
    * - Top ``5_2_eco.odb``, after the first ECO round and its route
      - bytes
      - equal
+   * - Core views after the first ECO round (LEF, Liberty at ss, tt and ff, SDC of three modes)
+     - bytes, against those of the first build committed at 912513d
+     - equal
 
 The first build ran its first ECO round in its checkout brought to fa2c9cd,
 the code that the second build ran, and both wrote the same database. Its
-second ECO round (b6841ac) has no counterpart in the second build, so the two
-have not been compared through the final stage and the views, and
-``top_build_repeats`` stays open until two clean builds of one commit are.
+second ECO round (b6841ac) has no counterpart in the second build, so the
+views compared are those after the first round. ``top_build_repeats`` stays
+open until two clean builds of one commit are compared.
 
 Not done
 --------

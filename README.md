@@ -34,7 +34,7 @@ top in every mode. Its top fails sign-off on one net over its slew and
 capacitance limits (`correlator_core:electrical:*` in signoff/pending), so
 release 1.1 has not been made and 1.0 stays the last signed-off release. Two
 builds of that flow gave the same databases byte for byte through the top's
-first ECO round (runs/build_repeat.rst).
+first ECO round, and the same core views (runs/build_repeat.rst).
 
 Release 1.0 does not pass its own `make signoff` from a clean checkout. A
 clean checkout of 6bf6398 (release 1.0 with README and pending-row edits
