@@ -36,7 +36,66 @@ foreach instance [$block_db getInsts] {
 remove_fillers
 global_route -start_incremental
 
+# Nets with a pin over its slew or capacitance limit, as the timer reads them
+proc nets_over_limits {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators
+  set violations [sta::redirect_string_end]
+  set over_limits [dict create]
+  foreach line [split $violations "\n"] {
+    if {[regexp {^\s*(\S+)\s+.*\(VIOLATED\)\s*$} $line -> pin_name]} {
+      set pin [get_pins -quiet $pin_name]
+      if {[llength $pin] == 0} {
+        utl::error FLW 146 "the limit report names $pin_name, which is no pin of the design"
+      }
+      set net [get_nets -quiet -of_objects $pin]
+      if {[llength $net]} {
+        dict set over_limits [sta::sta_to_db_net $net] 1
+      }
+    }
+  }
+  return [dict keys $over_limits]
+}
+
 set changed_nets {}
+if {$eco_round == 2} {
+  # DRIVERS OF NETS OVER THEIR LIMITS
+  # A net whose route went round a congested channel carries more wire than
+  # the placement promised, and the repair below buffers on estimates that do
+  # not see the detour. In the build of 2a54de0 both rounds left _1360_ with
+  # 321.7 fF of wire, about 1.7 mm for a span of 215 um round the SRAM
+  # channel: 348 fF at its or2_4, whose limit is 326.9 fF, and 12 pins at
+  # 1.962 ns of slew at ss. Each net still over a limit on the first round's
+  # extraction gets a buffer of drive 8 beside its driver, which then drives
+  # only that buffer; the buffer takes the routed net (a limit of 5 pF at ss).
+  # The net's extraction no longer holds once its driver changes, so the
+  # repair below reads both new nets without wire; the final extraction and
+  # sign-off judge them.
+  set limit_buffer ${cell_library}__buf_8
+  set index 0
+  foreach net [nets_over_limits] {
+    set drivers [lmap pin [$net getITerms] {expr {[$pin isOutputSignal] ? $pin : [continue]}}]
+    if {[llength $drivers] != 1} {
+      utl::error FLW 147 "net [$net getName] is over a limit and has [llength $drivers] driving cell pins"
+    }
+    set driver [lindex $drivers 0]
+    set name eco_limit_buffer_$index
+    incr index
+    set buffer [odb::dbInst_create $block_db [[ord::get_db] findMaster $limit_buffer] $name]
+    lassign [[$driver getInst] getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set driver_net [odb::dbNet_create $block_db ${name}_in]
+    $driver disconnect
+    $driver connect $driver_net
+    [$buffer findITerm A] connect $driver_net
+    [$buffer findITerm X] connect $net
+    lappend changed_nets $driver_net $net
+    utl::info FLW 148 "net [$net getName] over a limit: [[$driver getInst] getName] now drives $name\
+      ($limit_buffer)"
+  }
+  utl::info FLW 149 "$index nets over their limits get a buffer beside their driver"
+}
 if {$eco_round == 1} {
   # CLOCK BALANCE
   # The tree step balances its branches on placement estimates corrected by
@@ -293,23 +352,9 @@ connect_supplies
 # or2_4, 12 pins at 1.964 ns of slew) through both rounds. Each net that still
 # has a slew or capacitance violation is routed again by the second round.
 if {$eco_round == 2} {
-  sta::redirect_string_begin
-  report_check_types -max_slew -max_capacitance -violators
-  set violations [sta::redirect_string_end]
-  set over_limits {}
-  foreach line [split $violations "\n"] {
-    if {[regexp {^\s*(\S+)\s+.*\(VIOLATED\)\s*$} $line -> pin_name]} {
-      set pin [get_pins -quiet $pin_name]
-      if {[llength $pin]} {
-        set net [get_nets -quiet -of_objects $pin]
-        if {[llength $net]} {
-          dict set over_limits [sta::sta_to_db_net $net] 1
-        }
-      }
-    }
-  }
-  utl::info FLW 145 "[dict size $over_limits] nets over their slew or capacitance limits are routed again"
-  lappend changed_nets {*}[dict keys $over_limits]
+  set over_limits [nets_over_limits]
+  utl::info FLW 145 "[llength $over_limits] nets over their slew or capacitance limits are routed again"
+  lappend changed_nets {*}$over_limits
 }
 
 # LEGALIZATION
