@@ -36,6 +36,63 @@ foreach instance [$block_db getInsts] {
 remove_fillers
 global_route -start_incremental
 
+# CLOCK BRANCHES
+proc branch_roots {} {
+  return [lsort [lmap instance [[ord::get_db_block] getInsts] {
+    expr {[string match clock_*_root [$instance getName]] && [$instance getName] ne "clock_ring_root" ?
+      $instance : [continue]}}]]
+}
+
+proc arrivals {pins} {
+  return [lmap name $pins {get_property [get_pins $name] arrival_max_rise}]
+}
+
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+
+# A chain of delay buffers in front of one clock input pin, at its cell, of
+# the round's delay buffer unless a master is given
+proc insert_delays {pin count prefix {master ""}} {
+  set block_db [ord::get_db_block]
+  lassign [[$pin getInst] getLocation] x y
+  set input_net [$pin getNet]
+  lappend ::changed_nets $input_net
+  set first [llength [lsearch -all -glob [lmap instance [$block_db getInsts] {$instance getName}] ${prefix}_*]]
+  for {set index $first} {$index < $first + $count} {incr index} {
+    set name ${prefix}_$index
+    set buffer [odb::dbInst_create $block_db [[ord::get_db] findMaster [expr {$master eq "" ? $::delay_buffer : $master}]] $name]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $input_net
+    set input_net [odb::dbNet_create $block_db ${name}_out]
+    $input_net setSigType CLOCK
+    [$buffer findITerm X] connect $input_net
+    lappend ::changed_nets $input_net
+  }
+  $pin disconnect
+  $pin connect $input_net
+}
+
+# New cells are legalized with every older cell locked, and the branches
+# read again with new nets estimated from placement
+proc legalize_new_cells {} {
+  set locked {}
+  foreach instance [[ord::get_db_block] getInsts] {
+    if {[dict exists $::placed $instance] && [$instance getPlacementStatus] eq "PLACED"} {
+      $instance setPlacementStatus LOCKED
+      lappend locked $instance
+    }
+  }
+  set_placement_padding -masters $::tie_cell -left 1 -right 1
+  detailed_placement
+  foreach instance $locked {
+    $instance setPlacementStatus PLACED
+  }
+  estimate_parasitics -placement
+  read_extraction
+}
+
 # Nets with a pin over its slew or capacitance limit, as the timer reads them
 proc nets_over_limits {} {
   sta::redirect_string_begin
@@ -59,6 +116,76 @@ proc nets_over_limits {} {
 
 set changed_nets {}
 if {$eco_round == 2} {
+  # CLOCK SKEW TRIM
+  # The first round balances branch means, and a branch's own spread then
+  # sets the skew between its latest sink and the vis_* flops, which stand
+  # earliest on purpose. In the build of 2a54de0 the clock check read 0.799 ns
+  # at ss against its 0.8 ns limit (latest sink 4.631 ns, vis_* flops from
+  # 3.832 ns), and the second round's new routes with the buffer beside
+  # _1360_'s driver took it to 0.805 ns (g_station[5].u_aligner.fill_remaining[7]_reg
+  # in channel_3 at 4.637 ns, vis_data[59]_reg at 3.832 ns). Here the top's sinks
+  # and the strips (pin arrival plus the strip's mean insertion) are read at
+  # ss with derates off, as scripts/check_clocks.py reads them. If the spread
+  # exceeds skew_goal, one clkbuf_1, the smallest step of delay, goes in front
+  # of the root of the earliest sink's branch, unless that branch's latest
+  # sink would pass trim_ceiling (the first round's vis_limit: the
+  # specification holds the vis_* flops to 4.2 ns). The margin under the
+  # check's limit covers the move of the final routes.
+  set skew_goal 0.75
+  set trim_ceiling 4.1
+  set trim_buffer ${cell_library}__clkbuf_1
+  set trim_estimate 0.2
+
+  proc clock_spread {} {
+    set sinks [dict create]
+    foreach root [branch_roots] {
+      foreach name [branch_pins $root] {
+        dict set sinks $name [list $root [get_property [get_pins $name] arrival_max_rise]]
+      }
+    }
+    foreach instance [[ord::get_db_block] getInsts] {
+      if {[[$instance getMaster] getName] eq $::strip_master} {
+        set name [$instance getName]/core_clk
+        dict set sinks $name [list {} [expr {[get_property [get_pins $name] arrival_max_rise] +
+          [dict get $::strip_insertion slow]}]]
+      }
+    }
+    set ordered [lsort -real -index 1 [lmap {name entry} $sinks {list $name [lindex $entry 1]}]]
+    lassign [lindex $ordered 0] earliest low
+    lassign [lindex $ordered end] latest high
+    return [list $earliest $low $latest $high [lindex [dict get $sinks $earliest] 0]]
+  }
+
+  set trimmed 0
+  unset_timing_derate
+  set trim_report [open $reports_dir/5_3_eco_clock.rpt w]
+  lassign [clock_spread] earliest low latest high root
+  puts $trim_report [format "before: earliest %s %.3f ns, latest %s %.3f ns, spread %.3f ns (goal %.3f ns)" \
+    $earliest $low $latest $high [expr {$high - $low}] $skew_goal]
+  if {$high - $low > $skew_goal} {
+    if {$root eq ""} {
+      utl::error FLW 150 "the earliest clock sink at ss is inside a strip ($earliest), which the round cannot delay"
+    }
+    set branch_high [tcl::mathfunc::max {*}[arrivals [branch_pins $root]]]
+    if {$branch_high + $trim_estimate > $trim_ceiling} {
+      utl::warn FLW 151 "clock spread [format %.3f [expr {$high - $low}]] ns over the goal, but a delay at\
+        [$root getName] would take its latest sink past [format %.3f $trim_ceiling] ns"
+      puts $trim_report "no delay: [$root getName]'s latest sink at [format %.3f $branch_high] ns is within\
+        $trim_estimate ns of the ceiling"
+    } else {
+      insert_delays [$root findITerm A] 1 [$root getName]_eco_trim $trim_buffer
+      legalize_new_cells
+      set trimmed 1
+      lassign [clock_spread] earliest low latest high
+      puts $trim_report [format "after one %s at %s: earliest %s %.3f ns, latest %s %.3f ns, spread %.3f ns" \
+        $trim_buffer [$root getName] $earliest $low $latest $high [expr {$high - $low}]]
+      utl::info FLW 152 "clock trim: one delay at [$root getName], spread at ss now\
+        [format %.3f [expr {$high - $low}]] ns as estimated"
+    }
+  }
+  close $trim_report
+  read_mode_constraints $placement_mode
+
   # DRIVERS OF NETS OVER THEIR LIMITS
   # A net whose route went round a congested channel carries more wire than
   # the placement promised, and the repair below buffers on estimates that do
@@ -79,6 +206,11 @@ if {$eco_round == 2} {
       utl::error FLW 147 "net [$net getName] is over a limit and has [llength $drivers] driving cell pins"
     }
     set driver [lindex $drivers 0]
+    # A clock net belongs to the tree and is left to the checks
+    if {[$net getSigType] eq "CLOCK"} {
+      utl::warn FLW 153 "clock net [$net getName] is over a limit and gets no buffer"
+      continue
+    }
     set name eco_limit_buffer_$index
     incr index
     set buffer [odb::dbInst_create $block_db [[ord::get_db] findMaster $limit_buffer] $name]
@@ -95,6 +227,13 @@ if {$eco_round == 2} {
       ($limit_buffer)"
   }
   utl::info FLW 149 "$index nets over their limits get a buffer beside their driver"
+  # Once the trim has estimated new nets from placement, the estimator holds
+  # every later edit as a net to estimate again, and the repair stops
+  # (EST-0104) until it is; the extraction is then read again over it.
+  if {$trimmed && $index > 0} {
+    estimate_parasitics -placement
+    read_extraction
+  }
 }
 if {$eco_round == 1} {
   # CLOCK BALANCE
@@ -114,20 +253,6 @@ if {$eco_round == 1} {
   set delay_step 0.2
   set delay_limit 8
 
-  proc branch_roots {} {
-    return [lsort [lmap instance [[ord::get_db_block] getInsts] {
-      expr {[string match clock_*_root [$instance getName]] && [$instance getName] ne "clock_ring_root" ?
-        $instance : [continue]}}]]
-  }
-
-  proc arrivals {pins} {
-    return [lmap name $pins {get_property [get_pins $name] arrival_max_rise}]
-  }
-
-  proc mean {values} {
-    return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-  }
-
   proc clock_goals {} {
     set strips [lmap instance [[ord::get_db_block] getInsts] {
       expr {[[$instance getMaster] getName] eq $::strip_master ? "[$instance getName]/core_clk" : [continue]}}]
@@ -145,28 +270,6 @@ if {$eco_round == 1} {
     return [mean $values]
   }
 
-  # A chain of delay buffers in front of one clock input pin, at its cell
-  proc insert_delays {pin count prefix} {
-    set block_db [ord::get_db_block]
-    lassign [[$pin getInst] getLocation] x y
-    set input_net [$pin getNet]
-    lappend ::changed_nets $input_net
-    set first [llength [lsearch -all -glob [lmap instance [$block_db getInsts] {$instance getName}] ${prefix}_*]]
-    for {set index $first} {$index < $first + $count} {incr index} {
-      set name ${prefix}_$index
-      set buffer [odb::dbInst_create $block_db [[ord::get_db] findMaster $::delay_buffer] $name]
-      $buffer setLocation $x $y
-      $buffer setPlacementStatus PLACED
-      [$buffer findITerm A] connect $input_net
-      set input_net [odb::dbNet_create $block_db ${name}_out]
-      $input_net setSigType CLOCK
-      [$buffer findITerm X] connect $input_net
-      lappend ::changed_nets $input_net
-    }
-    $pin disconnect
-    $pin connect $input_net
-  }
-
   # Each pass's delays are legalized, with every older cell locked, before the
   # branches are read again. The estimate still reads a routed delay short: at
   # the v8 trial each came out 0.23 to 0.33 ns on the final extraction, where
@@ -175,23 +278,6 @@ if {$eco_round == 1} {
   # longer. The first pass stops a delay short of the goal, and the second
   # takes each branch's own step from the first.
   set extracted_step_ratio 1.4
-  proc legalize_new_cells {} {
-    set locked {}
-    foreach instance [[ord::get_db_block] getInsts] {
-      if {[dict exists $::placed $instance] && [$instance getPlacementStatus] eq "PLACED"} {
-        $instance setPlacementStatus LOCKED
-        lappend locked $instance
-      }
-    }
-    set_placement_padding -masters $::tie_cell -left 1 -right 1
-    detailed_placement
-    foreach instance $locked {
-      $instance setPlacementStatus PLACED
-    }
-    estimate_parasitics -placement
-    read_extraction
-  }
-
   # The branches are read with derates off, as scripts/check_clocks.py reads
   # them and as the strip's own insertion was measured: read with the 1.05 late
   # derate, the vis_* flops stood 0.19 to 0.23 ns earlier at sign-off than the
