@@ -126,7 +126,7 @@ has not been made yet is marked "not run yet".
      - A top tree of about 2 ns cannot reach the east-band leaves, about 4.4 mm from
        the entry, or about 4.3 ns at ss.
      - minor
-     - The plan allows about 4.5 ns of insertion everywhere and splits the 0.8 ns of skew as
+     - We plan about 4.5 ns of insertion everywhere and split the 0.8 ns of skew as
        0.3 ns top, 0.3 ns strip and 0.2 ns reserve.
      - ``make check-clocks`` on the routed top with its clock ECO
        (``runs/core_signoff.rst``, adb8017): insertion at most 4.620 ns at ss,

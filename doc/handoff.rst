@@ -154,7 +154,7 @@ on-chip variation and with recovery, removal and clock gating checks switched on
 These are settings of the timer rather than SDC, and the chip's timer needs them
 too.
 
-Each of the three constraint files was read with the netlist, the core's SPEF at
+We read each of the three constraint files with the netlist, the core's SPEF at
 each corner, the kit's Liberty, the SRAM's typical view and the strip's committed
 views in OpenSTA (``sta``, one session per mode and corner). No constraint named
 an object that the netlist lacks, and the worst slacks agree with the top's

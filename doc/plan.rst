@@ -280,7 +280,7 @@ The macro is 479.78 x 397.5 um. Port 0 has ``din0``, ``dout0``, ``wmask0``,
 ``clk0`` and ``addr0[0]`` on the bottom face and the rest of its address and
 controls on the left. Port 1 has ``dout1``, ``clk1`` and ``addr1[0]`` on the top
 face, ``addr1[3:1]`` and ``csb1`` on the right and ``addr1[7:4]`` on the bottom, so
-every face carries pins. The floorplan keeps a 60 um channel on every pinned face and never puts
+every face carries pins. We keep a 60 um channel on every pinned face and never put
 such a face against the core edge.
 
 The eight macros stand in two columns of four. Counting rows from the north, rows 0
@@ -380,7 +380,7 @@ branch into the SRAM block and a tap within about 100 um of each strip's clock p
 the separate path between two strips is little more than their own trees. The far
 leaves in the east band are about 4.4 mm from the entry, about 4.3 ns at ss.
 
-The plan allows about 4.5 ns of insertion at ss to every flop and SRAM clock pin, against the
+We plan about 4.5 ns of insertion at ss to every flop and SRAM clock pin, against the
 specification's cap of 6.0 ns, split as about 3.0 ns of top tree to each strip's pin
 and about 1.5 ns inside the strip (estimates, set after the strip's own clock tree).
 The 0.8 ns skew cap is split as 0.3 ns for the top, 0.3 ns for the strip and 0.2 ns
@@ -395,7 +395,7 @@ Output budget
 
 The sign-off counts every port budget from the mean clock arrival at the core's
 registers, which assumes that the chip balances its clock to the core's insertion.
-The constraints also hold the ``vis_*`` outputs to their budget counted from the ``core_clk``
+We also hold the ``vis_*`` outputs to their budget counted from the ``core_clk``
 port, so that they still work if the chip does not. That leaves
 12.5 - 6.3 - 0.4 = 5.8 ns from the clock edge at the port to the output pin. At
 about 4.5 ns of insertion, 4.73 ns with the 5% OCV derate, only about 1.07 ns would
@@ -437,7 +437,7 @@ Inter-strip hold
 ----------------
 
 Stream bits between strips are flop to flop across 30 um, in both directions (D
-south, U north). Hold there is set by the clock, not by the wire. The plan allows about
+south, U north). Hold there is set by the clock, not by the wire. We allow about
 0.45 ns of clock offset between a launching flop in one strip and a capturing flop
 in the next: 0.1 ns of strip-to-strip skew, about 0.15 ns of the strip's own skew,
 and OCV on the separate branches. Against about 0.20 ns clock to output at ff this
@@ -522,8 +522,8 @@ Sizing
 ======
 
 The specification estimates 19,000 cells per strip and 9,500 in the top, 85,500 in
-all, and accepts an accumulator of 20 to 28 bits. Both levels were synthesized at
-every even width from 20 to 28, and the width taken is the one whose total of four strips and
+all, and accepts an accumulator of 20 to 28 bits. We synthesized both levels at
+every even width from 20 to 28 and took the width whose total of four strips and
 the top comes nearest 85,500. The counts are in the cells record
 (``runs/cells.rst``). At W = 28 the total is 86,101, which is 0.7% over the
 estimate, and W = 26 falls 5% short, so W = 28 is chosen. The top comes out below

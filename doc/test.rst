@@ -174,7 +174,7 @@ Capture
 After a load, with the clocks stopped, ``scan_en`` goes to 0 and ``test_mode`` stays
 at 1. Then the capture clock pulses as below, and ``scan_en`` returns to 1 with the
 clocks stopped before the unload. ``scan_en`` is a constant in every mode's constraints,
-so it has no timing of its own, and the sequence leaves a full shift period between a change
+so it has no timing of its own, and we leave a full shift period between a change
 of ``scan_en`` and the next clock edge.
 
 - The shift mode's constraints time every path into a D pin within one clock at
@@ -336,8 +336,8 @@ Start, done and fail
 The bench counts from the ``core_clk`` cycle in which it raises ``mbist_start``, at
 a random point of the cycle, to the first ``core_clk`` edge at which it sees
 ``mbist_done`` high. The cycles above 2,560 are the start synchronizer, the edge
-detector and the compare pipeline. The one extra cycle of the
-gate-level run was not traced. The bench also checks that every run in one simulation takes within
+detector and the compare pipeline. We did not trace the one extra cycle of the
+gate-level run. The bench also checks that every run in one simulation takes within
 4 cycles of the first. ``test=mbist_fail`` puts one stuck cell in one macro (station
 5, address 200, bit 31 stuck at 1, and station 2, address 0, bit 30 stuck at 0) and
 checks its fail bit, ``mbist_fail`` and the clearing at the next start.

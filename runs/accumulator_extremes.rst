@@ -4,8 +4,8 @@ Bench run for the accumulator's upper bits
 The core ``--seed 3`` mutant draw left a survivor in the borrow logic of
 ``u_strip2.g_row[1].g_column[16].u_cell.u_real_adder``, where
 ``'~|high[BASE +: position]'`` over bits 17 to 19 of the real half accumulator was
-stuck at 0. The bench run ``test=extremes,seed=12`` went into
-``tb/correlator_core_tb.sv`` and into the bench lists of both levels
+stuck at 0. We added the bench run ``test=extremes,seed=12`` to
+``tb/correlator_core_tb.sv`` and to the bench lists of both levels
 (``designs/correlator_core.json``, ``designs/correlator_strip.json``). It was made
 in two steps. At ea65dc2 it had eight blocks that take every sum to its extremes,
 and the survivor stayed. At 6391436 eleven shorter crossing blocks were added, and
@@ -58,8 +58,8 @@ one end of their range in a block where the pair has the right difference.
   two of the 16 inputs differ by each of the four counts in some block. Every
   cross sum then reaches ±589,824 in its real and its imaginary part, and every
   autocorrelation reaches +589,824. A pair needs four different counts, and an
-  exhaustive search showed that no table of 6 blocks serves 16 inputs. A search
-  of about three hours, which did not finish, found no table of 7 blocks.
+  exhaustive search showed that no table of 6 blocks serves 16 inputs. We found
+  no table of 7 blocks in about three hours of search, which did not finish.
 - Crossing blocks: 11 blocks of 14,700 samples. The inputs marked in a second
   table are negated from sample 14,600 on. A pair that the negation does not
   split ends at ±132,300 in its half, just past 2\ :sup:`17`. A pair that it
@@ -74,7 +74,7 @@ each baseline which of the full sums (±589,824) and turned-back sums (±261,000
 the full value of ±130,500) its checked blocks reached, and fails if a cross
 baseline misses one of the eight or an autocorrelation misses +589,824. Every
 block is also compared beat by beat with the bench's model, as in the other
-runs. The reach check was seen to fail once, with both tables a block short (a copy
+runs. We saw the reach check fail once, with both tables a block short (a copy
 of the bench at bdf4893, built in ``build/bad2``)::
 
     baseline 1 (0,1) reached the sums 11111011 of 11111111
@@ -199,7 +199,7 @@ and strip draws came out the same before and after. Survivors by kind:
 What stays open
 ---------------
 
-The adder's mutants were sorted with a bit-level C model of ``accumulator_adder``
+We sorted the adder's mutants with a bit-level C model of ``accumulator_adder``
 at these widths, not kept in the repository: every operator bit inverted or stuck,
 run along the half-sum paths of the new run. Of the 30 mutants there that act
 only when a half sum is beyond 65,536 in magnitude, the new run catches 26 in
@@ -212,7 +212,7 @@ Negating some inputs of the longest blocks at sample 29,200 would turn the split
 pairs there and leave the others at their extremes. The smallest such table that
 a random search found, with every cross pair at both extremes and turned both
 ways, has 15 blocks instead of 8, which would add about 229,000 cycles (about
-16 s) to the run. It was left out, since no draw has shown such a survivor. Only
+16 s) to the run. We left it out, since no draw has shown such a survivor. Only
 the delays run's swing at sample 30,037 turns sums there, in the cells that its
 random corners and sets happen to pick. The 16 autocorrelation
 cells never see a negative or imaginary sum, so their adders' negative side is

@@ -11,7 +11,7 @@ of 54527d1) and +0.917 ns (the build of 886318c, the clean build of 6bf6398).
 Where the builds part
 ---------------------
 
-The top's stage outputs were compared, those of the build of 886318c and the build of
+We compared the top's stage outputs of the build of 886318c and the build of
 54527d1 in order. Both ran at THREADS=6, and the flow files that the top's
 stages read are the same in both commits.
 
@@ -50,7 +50,7 @@ the scan stage and change nothing after it.
 What moves the ECO round's route
 --------------------------------
 
-The ECO round was run again on the routed database of the build of 54527d1
+We ran the ECO round again on the routed database of the build of 54527d1
 (its ``5_route.odb`` and extraction), at THREADS=6, in copies of a checkout of
 54527d1:
 
@@ -80,7 +80,7 @@ The round gives the same route from either build's database, at any time and
 beside any other job, as long as its environment is the same, and another
 route when only the environment changes. Load, run time and the thread
 schedule do not move it. The ECO round's session creates, destroys and moves
-many objects before its detailed route, and the likely cause is that the environment's
+many objects before its detailed route, and we take it that the environment's
 size changes where later objects land in memory and the router's order
 follows that; the router's code was not read to confirm it.
 

@@ -25,9 +25,9 @@ sign-off does not count macro pins among the sinks: the tree builder had
 given the eight pins of each half of the block one ``clkbuf_16`` whose net
 ran round the macros, 0.75 to 0.77 ns of slew at tt.
 
-Each gate was moved to the middle of its flops, every run of eight
-flops along the face got a ``clkbuf_4`` leaf, and the SRAM and gate
-branches were built by hand: a root in the block's middle column, a buffer for the
+We moved each gate to the middle of its flops and gave every run of eight
+flops along the face a ``clkbuf_4`` leaf, and built the SRAM and gate
+branches by hand: a root in the block's middle column, a buffer for the
 channels above it and one for the rest, and one buffer at the middle of each
 horizontal channel that drives the pins of that channel along it. The other
 registers of the block were split into one branch per channel, so that no
@@ -574,8 +574,8 @@ stage before the stop. On the extraction of its route, before the ECO's delays
 (``5_2_eco_clock.rpt``), the gate branch's flops came at 4.279 ns, against
 4.830 ns in v8, under the goal of 4.384 ns. The leaf buffers for registers
 spread above the leaves (69 of them) made the SRAM block's channel 3 branch the
-latest instead, at 4.819 ns, and left the ``vis_*`` flops at 3.942 ns. The leaf
-buffers were taken for the cause; v10 (below) showed that they were not.
+latest instead, at 4.819 ns, and left the ``vis_*`` flops at 3.942 ns. We
+took the leaf buffers for the cause; v10 (below) showed that they were not.
 
 In place of a leaf buffer below the tree's buffer, 03ce702 splits such a net
 by 100 um square: the square nearest the buffer stays on it, and each other

@@ -59,7 +59,7 @@ at ss::
 
      2    0.18    0.77    0.73    0.76 ^ core_clk_port_buffer390/X (sky130_fd_sc_hd__buf_4)
 
-It was made a ``clkbuf_16``. Swapped before the tree, it stopped the tree
+We made it a ``clkbuf_16``. Swapped before the tree, it stopped the tree
 builder, which took the net behind a clock buffer for a finished tree
 (``TritonCTS found 34 clock nets`` in place of 36, and a setup slack of
 -19.3 ns on the unbuffered net). The swap is therefore made right after
