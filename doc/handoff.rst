@@ -38,9 +38,8 @@ commit fails the level's sign-off. ``make handoff-strip`` and ``make handoff-cor
 must therefore run before each level's sign-off run.
 
 Every view is written by ``flow/lib/views.tcl``, each corner and each mode in an
-openroad session of its own. The committed views and the sizes below come from the build of 2a54de0
-(``runs/core_build.rst``), whose top fails sign-off on one net, so they are not a release's; sizes are
-in decimal kB and MB. On an earlier build (adb8017), ``make handoff
+openroad session of its own. The committed views and the sizes below come from the build of 537e51a,
+release 1.1 (``runs/release_build.rst``); sizes are in decimal kB and MB. On an earlier build (adb8017), ``make handoff
 THREADS=4`` took 2 min 21 s with every view written afresh, and about 5 s when
 they were up to date.
 
@@ -90,15 +89,15 @@ Deliverables
      - cell ``correlator_core``
    * - Constraints, ``func``
      - ``views/correlator_core/correlator_core__func.sdc``
-     - 480.8 kB
+     - 472.1 kB
      - design ``correlator_core``
    * - Constraints, ``shift``
      - ``views/correlator_core/correlator_core__shift.sdc``
-     - 297.7 kB
+     - 289.0 kB
      - design ``correlator_core``
    * - Constraints, ``mbist``
      - ``views/correlator_core/correlator_core__mbist.sdc``
-     - 480.8 kB
+     - 472.1 kB
      - design ``correlator_core``
    * - Netlist
      - ``build/correlator_core/6_final.v``

@@ -122,8 +122,8 @@ Fix
   (``constraints/port_reference.tcl``), not the register nearest the mean,
   which another register a fraction of a ps closer replaces.
 
-Two clean builds
-----------------
+Two clean builds: 2a54de0 and 6f0fece
+-------------------------------------
 
 A clean clone of 2a54de0 (the build of 2a54de0, ``core_build.rst``) and a clean
 clone of 6f0fece, which adds to it only the ECO round's placement check fix
@@ -161,8 +161,77 @@ the other and beside other jobs, with an empty HOME:
 The first build ran its first ECO round in its checkout brought to fa2c9cd,
 the code that the second build ran, and both wrote the same database. Its
 second ECO round (b6841ac) has no counterpart in the second build, so the
-views compared are those after the first round. ``top_build_repeats`` stays
-open until two clean builds of one commit are compared.
+views compared are those after the first round.
+
+Two clean builds of 4ed3bdf, stopped at the top
+------------------------------------------------
+
+Two clean clones of 4ed3bdf (the buffer beside ``_1360_``'s driver and the
+core views from its run, ``eco_round2.rst``) started ``make signoff THREADS=6
+SIGNOFF_ARGS=--record`` side by side at 14:49 with an empty HOME. Both strips
+gave SIGNOFF PASS inside make (29 checks, ``rebuilt`` included); their
+``5_route.odb`` and ``6_final.odb`` were equal byte for byte, and their
+hand-off views equal to each other's and to the committed ones (their GDS
+files differ in the header's date only). The run at d3ac3e4's code had by then
+shown the clock check at 0.805 ns, so both builds were stopped at 16:01,
+in the top's stages, and two clean builds of 537e51a started in their place.
+
+Two clean builds of 537e51a
+---------------------------
+
+Two clean clones of 537e51a ran ``make signoff THREADS=6
+SIGNOFF_ARGS=--record`` side by side from 16:02 with an empty HOME, beside a
+CI run and, from 17:10, a global route study at THREADS=3. The first is the
+release build (``release_build.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Output
+     - Compared as
+     - Result
+   * - Strip ``5_route.odb``, ``6_final.odb``, ``6_final.v``
+     - bytes
+     - equal, and equal to those of the builds of 4ed3bdf
+   * - Strip GDS
+     - records
+     - equal but for the dates in the library and structure headers
+   * - Strip views
+     - bytes, and the sign-off's rebuilt check inside make
+     - equal to each other and to the committed ones
+   * - Top ``1_synth.v`` to ``4_cts.odb``
+     - bytes
+     - equal, and equal to the build of 2a54de0
+   * - Top ``5_1_grt.guide`` and the stage's log
+     - bytes; text without run times
+     - equal
+   * - Top ``5_1_grt.odb``, ``5_route.odb``, ``5_2_eco.odb``
+     - DEF written from each
+     - equal, and equal to the build of 2a54de0 (the bytes differ, below)
+   * - Top ``5_route_slow.spef``, ``5_route_fast.spef``
+     - text without the date
+     - equal, and equal to the build of 2a54de0
+   * - Top ``6_final.odb``
+     - DEF
+     - equal, and equal to the run of 537e51a's round on the build of 2a54de0
+   * - Top ``6_final.v`` and SPEF at ss, tt and ff
+     - text without the date
+     - equal
+   * - Top GDS
+     - records
+     - equal but for the dates in the library and structure headers
+   * - Core views (LEF, Liberty at three corners, SDC of three modes)
+     - bytes, and the sign-off's rebuilt check inside make
+     - equal to each other and to those committed at 537e51a
+
+From the global route stage on, the two builds' ``.odb`` files differ in a
+few bytes: 8 bytes of length at ``5_1_grt.odb``, and equal lengths but other
+bytes at ``5_route.odb``. The text strings of ``5_1_grt.odb`` are equal, and
+so are the DEF, the guides in database order, the netlist and the
+extraction, so what differs is the order of objects inside the database, not
+the design. The builds of 2a54de0 and 6f0fece had written these files equal
+byte for byte. Every stage that reads them gave the same design in both
+builds here.
 
 Not done
 --------

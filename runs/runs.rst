@@ -388,3 +388,30 @@ top. A dash means the stage did not produce that figure.
      - 0 routing violations, drc and lvs clean
      - 193,596 (standard cells)
      - ``core_build.rst``, 2a54de0 (views at 506c887)
+   * - Top, the second ECO round with a ``buf_8`` beside ``_1360_``'s driver (d3ac3e4's round on the build of 2a54de0)
+     - top sign-off: ``electrical`` passes; clock check FAIL, 0.805 ns at ss
+     - +0.464
+     - 0.00
+     - +0.200 (ff)
+     - as the build of 2a54de0
+     - 0 routing violations, drc and lvs clean
+     - 193,621 (standard cells)
+     - ``eco_round2.rst``, d3ac3e4
+   * - Top, the second ECO round with the clock skew trim (537e51a's round on the build of 2a54de0)
+     - top sign-off: every check passes but ``rebuilt`` and ``levels`` (that checkout's views); clock check 0.625 ns at ss; flat timing passes
+     - +0.458
+     - 0.00
+     - +0.200 (ff)
+     - as the build of 2a54de0
+     - 0 routing violations, drc and lvs clean
+     - 193,602 (standard cells)
+     - ``eco_round2.rst``, 537e51a
+   * - Strip and top, the build of 537e51a (two clean checkouts side by side, ``THREADS=6``): release 1.1
+     - both levels SIGNOFF PASS inside ``make signoff`` in both builds, ``rebuilt`` included, and with ``--release``; project checks pass; the two builds equal
+     - +0.458
+     - 0.00
+     - +0.200 (ff)
+     - 8 after the repair route, 3 after the antenna rounds, 1 at the start of detailed routing
+     - 0 routing violations, drc and lvs clean
+     - 193,602 (standard cells)
+     - ``release_build.rst``, 537e51a

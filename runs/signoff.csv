@@ -2,31 +2,31 @@ name,figure,value
 correlator_core,bench_dump_latency_cycles,157
 correlator_core,bench_macs_per_cycle,136
 correlator_core,bench_mbist_cycles,2566
-correlator_core,cell_area_um2,193790
+correlator_core,cell_area_um2,193602
 correlator_core,core_area_um2,5.23623e+06
 correlator_core,die_area_um2,5.33148e+06
-correlator_core,excepted_endpoints,2374
+correlator_core,excepted_endpoints,2384
 correlator_core,exceptions,21
-correlator_core,hold_slack_ns,0.185688
+correlator_core,hold_slack_ns,0.200034
 correlator_core,max_delays_ns,52.5
 correlator_core,period_ns,12.5
-correlator_core,power_mw,211.104
-correlator_core,setup_slack_ns,0.913652
+correlator_core,power_mw,211.816
+correlator_core,setup_slack_ns,0.457678
 correlator_core,synth_cells,7529
-correlator_core,timed_endpoints,26437
-correlator_core,wire_length_um,1.41405e+06
+correlator_core,timed_endpoints,26442
+correlator_core,wire_length_um,1.40757e+06
 correlator_strip,bench_dump_latency_cycles,157
 correlator_strip,bench_macs_per_cycle,136
 correlator_strip,bench_mbist_cycles,2566
-correlator_strip,cell_area_um2,227733
+correlator_strip,cell_area_um2,227641
 correlator_strip,core_area_um2,419282
 correlator_strip,die_area_um2,436454
 correlator_strip,excepted_endpoints,0
 correlator_strip,exceptions,4
-correlator_strip,hold_slack_ns,0.071209
+correlator_strip,hold_slack_ns,0.080153
 correlator_strip,period_ns,12.5
-correlator_strip,power_mw,22.8232
-correlator_strip,setup_slack_ns,1.51606
+correlator_strip,power_mw,23.1237
+correlator_strip,setup_slack_ns,1.37389
 correlator_strip,synth_cells,19640
 correlator_strip,timed_endpoints,19336
-correlator_strip,wire_length_um,557125
+correlator_strip,wire_length_um,556683
