@@ -7,7 +7,7 @@ its fix and the test or run that covers it. R1 to R11 were found before any desi
 work. S1 to S4 were found later, by working cases through the fixed plan. Every fix
 is written into the plan and the interface document. C1 to C10 are the closure
 classes of the routed top at adb8017 and what its records showed, and C11 to
-C15 what later builds showed, each with the run that closes it or the row in
+C17 what later builds showed, each with the run that closes it or the row in
 ``signoff/pending`` that keeps it open. V1 is a gap in the bench that a mutant
 draw showed. A serious fault gives wrong
 visibilities, a lost or corrupted register access, or a design that cannot meet a
@@ -366,9 +366,10 @@ has not been made yet is marked "not run yet".
        in a fixed environment, and the port delays reference the first
        register by name near the mean arrival (836e3ae).
      - ``runs/build_repeat.rst``: three split routes on one database with
-       different environments and paths gave one database byte for byte; the
-       release build and the clean build beside it (``runs/core_build.rst``)
-       (``top_build_repeats``).
+       different environments and paths gave one database byte for byte, and
+       two clean builds of 537e51a side by side gave the same design at every
+       stage and the same views byte for byte, equal to the committed ones.
+       Closed.
    * - C14
      - The flat sessions read each level's SPEF on its own, so 1,102 drivers
        per session had no wire for the part of their net on the other level
@@ -389,6 +390,31 @@ has not been made yet is marked "not run yet".
        up to three passes (2a54de0).
      - On the placed top of 54527d1 the passes left the 4 units; in the release
        build they took 3 units to 1. Open (``core_global_route_overflow``).
+   * - C16
+     - One net of the build of 2a54de0, ``_1360_`` (or2_4 ``_4653_``), was
+       routed round the congested SRAM channel, about 1.7 mm for a span of
+       215 um: 348 fF against the cell's 326.9 fF and 12 pins at 1.962 ns of
+       slew at ss. The repair buffers on an estimate that does not see the
+       detour, and a reroute took the same path.
+     - serious
+     - The second ECO round puts a ``buf_8`` beside the driver of each net
+       still over a limit on the first round's extraction (d3ac3e4).
+     - ``runs/eco_round2.rst``: ``electrical`` passes at every mode and corner
+       in the runs of d3ac3e4's and 537e51a's rounds on the build of 2a54de0,
+       and in the build of 537e51a (``runs/release_build.rst``). Closed.
+   * - C17
+     - The clock check read 0.799 ns of skew at ss against its 0.8 ns limit in
+       the build of 2a54de0, and 0.805 ns once the second round's new routes
+       moved the latest sink in the SRAM block's channel 3 by 6 ps. The first
+       round balances branch means, so a branch's own spread decides the skew
+       against the ``vis_*`` flops, which stand earliest on purpose.
+     - serious
+     - The second ECO round reads the spread as the clock check does, and over
+       0.75 ns puts one ``clkbuf_1`` in front of the earliest branch's root
+       while that branch stays under 4.1 ns (537e51a).
+     - ``runs/eco_round2.rst``: ``make check-clocks`` 0.625 ns at ss with the
+       ``vis_*`` flops at 4.071 to 4.092 ns, the same in the build of 537e51a
+       (``runs/release_build.rst``). Closed.
    * - V1
      - The core ``--seed 3`` mutant draw left ``'~|high[BASE +: position]'`` stuck
        at 0 over bits 17 to 19 of the borrow into bit 20 in
