@@ -2,14 +2,22 @@
 Release notes
 =============
 
-Candidate for release 1.1
-=========================
+Release 1.1
+===========
 
-Release 1.1 has not been made. Its candidate is the build of 2a54de0
-(``runs/core_build.rst``): the strip passes sign-off, also inside ``make
-signoff`` from a clean checkout of 6f0fece, and every strip port group is
-within its budget at the top, but the top's sign-off fails on one net over its
-slew and capacitance limits. Release 1.0 stays the last signed-off release.
+Release 1.1 of Bellinghamite-XC is the commit that brings these notes. Its
+build inputs are those of 537e51a, and its figures come from "the build of
+537e51a": two clean checkouts of 537e51a, each built with ``make signoff
+THREADS=6 SIGNOFF_ARGS=--record`` side by side with an empty HOME. Both gave
+SIGNOFF PASS at both levels inside make, ``rebuilt`` included, and passed the
+project's checks, and the two gave the same design at every stage and the
+same views byte for byte (``runs/build_repeat.rst``). ``signoff run --release`` passed on both levels
+of the first. The core views committed at 537e51a came from a run of the same
+ECO code on the build of 2a54de0 (``runs/eco_round2.rst``); the two clean
+builds wrote views equal to them. The release commit adds only records,
+documents and ``runs/signoff.csv`` from the first build. No clean build of the
+release commit itself, and no ``make signoff`` without ``--record`` (whose
+``record`` check compares the figures with ``runs/signoff.csv``), has run.
 
 What changed from 1.0, and why
 ------------------------------
@@ -29,8 +37,12 @@ What changed from 1.0, and why
 - Overflow after the antenna rounds: the global route stage routes the nets of
   each overflowed gcell again, up to three passes.
 - ECO rounds: the placement check after legalization reads tie cells without
-  their padding, and a second round repairs slew, capacitance, setup and hold
-  on the first round's routes and routes again any net still over a limit.
+  their padding, and a second round on the first round's routes puts a
+  ``buf_8`` beside the driver of a net still over a limit, trims the clock
+  skew with one delay at the earliest branch, and repairs slew, capacitance,
+  setup and hold (``runs/eco_round2.rst``).
+- The bench run ``test=extremes,seed=12`` at both levels takes every cross
+  sum to both its extremes (``runs/accumulator_extremes.rst``).
 
 Figures
 -------
@@ -40,35 +52,34 @@ Figures
 
    * - Figure
      - Release 1.0 (build of 54527d1)
-     - Build of 2a54de0
+     - Release 1.1 (build of 537e51a)
    * - Strip sign-off
-     - SIGNOFF PASS
-     - SIGNOFF PASS, 30 checks, inside ``make signoff`` of 6f0fece
+     - SIGNOFF PASS, 29 checks; with ``--release``
+     - SIGNOFF PASS inside ``make signoff``, 29 checks, ``rebuilt`` included; with ``--release``, 30
    * - Strip setup at ss; hold at ff
      - +1.516; +0.071 ns
      - +1.374; +0.080 ns
-   * - Strip clock skew; power
-     - 0.352 ns; 22.8 mW
-     - 0.285 ns; 23.1 mW
+   * - Strip clock skew; clock pin slew; power; placed cells
+     - 0.352 ns; 93.1 ps; 22.8 mW; 20,632
+     - 0.285 ns; 91.8 ps; 23.1 mW; 20,635
    * - Top sign-off
-     - SIGNOFF PASS, 31 checks
-     - SIGNOFF FAIL on ``electrical`` (one net), 29 checks passed; ``levels`` failed
-       only because that checkout's strip run had failed ``rebuilt``
+     - SIGNOFF PASS, 31 checks; with ``--release``
+     - SIGNOFF PASS inside ``make signoff``, 31 checks, ``rebuilt`` included; with ``--release``, 32
    * - Top setup at ss; hold at ff
      - +0.914; +0.186 ns
      - +0.458; +0.200 ns
    * - Top clock pin slew at tt; port registers from their mean
      - 148.7 ps; 0.369 ns
-     - 149.2 ps; 0.403 ns
+     - 149.2 ps; 0.168 ns
    * - Top power; placed cells; cell area; wire
      - 211.1 mW; 13,973; 193,790 um2; 1.414 m
-     - 211.8 mW; 14,098; 193,596 um2; 1.408 m
-   * - Clock insertion and skew across both levels, ss
-     - at most 4.514 ns; 0.687 ns
-     - at most 4.631 ns; 0.799 ns (limit 0.8)
+     - 211.8 mW; 14,098; 193,602 um2; 1.408 m
+   * - Clock insertion and skew across both levels, ss; ff
+     - at most 4.514 ns, 0.687 ns; at most 1.666 ns, 0.250 ns
+     - at most 4.631 ns, 0.625 ns; at most 1.722 ns, 0.269 ns
    * - ``vis_*`` flops at ss
      - 3.827 to 3.841 ns
-     - 3.832 to 3.852 ns
+     - 4.071 to 4.092 ns
    * - Flat timing, worst setup at ss; hold at ff
      - +0.838; +0.071 ns, each level's SPEF on its own
      - +0.458; +0.080 ns, joined SPEF
@@ -77,34 +88,45 @@ Figures
      - 0
    * - Strip port groups over their budget
      - 9 of 11 (setup)
-     - none, setup and hold, every mode
+     - none, setup and hold, every mode (smallest margins: ``dump_shift`` setup 4.294 against 5.0 ns, ``up_out_`` hold +0.142 ns)
    * - Overflow at the start of detailed routing
      - 4 units
-     - 1 unit
+     - 1 overflowed gcell (8 after the repair route, 3 after the antenna rounds)
    * - Static IR, VPWR and VGND
      - 0.056%; 0.060%
-     - 0.057%; 0.061%
+     - 0.057% (VPWR) and 0.061% (VGND)
    * - Scan
      - 20 chains of 1,068 to 1,069 flops, flushed
-     - the same
-
-The build of 2a54de0's figures are from its sign-off runs and ``make
-project-checks`` on the checkout at b6841ac with the core views of 506c887
-(``runs/core_build.rst``).
+     - 20 chains of 1,068 to 1,069 flops, flushed
+   * - SRAM ``dout1`` read path at ss (estimate)
+     - +4.693 ns, station 6
+     - +4.958 ns, station 6
+   * - Mutants caught, all and control
+     - core 29 of 30 and 20 of 20, strip 30 of 30 and 20 of 20
+     - core 29 of 30 and 20 of 20, strip 30 of 30 and 20 of 20
+   * - Two clean builds of one commit
+     - not run; a clean build of 6bf6398 failed ``rebuilt``
+     - two clean builds of 537e51a: the same design at every stage, the views equal byte for byte
 
 Open
 ----
 
-- ``correlator_core:electrical:*``: ``_1360_`` (or2_4 ``_4653_``) at 348 fF
-  against 326.9 fF, 12 pins at 1.962 ns of slew at ss, routed round the
-  congested SRAM channel. Neither ECO round nor the reroute changed it, since
-  the repair's estimate does not see the detour.
-- ``core_global_route_overflow``: 1 unit of overflow at the start of detailed
-  routing (3 after the antenna rounds, before the new passes).
-- ``top_build_repeats``: two builds agree byte for byte through the first ECO
-  round; no two clean builds of one commit have been compared through the
-  final stage and the views.
-- ``sram_output_diffusion`` and the three mutant rows, as in 1.0.
+Each is a row of ``signoff/pending``, where the row gives its figures and
+attempts.
+
+- ``core_global_route_overflow``: detailed routing starts with 1 overflowed gcell,
+  in the channel between the SRAM rows, where the antenna rounds left 3 and
+  the reroute passes took them to 1. Detailed routing ends with 0 violations.
+- ``accumulator_adder_upper_bits``: a turn back across 2\ :sup:`18` of a half
+  sum is not made in every cell, so a mutant that needs one can survive; a
+  table of 15 full-length blocks would make it, for about 16 s more of bench.
+- ``sram_output_diffusion``: the SRAM abstract's output diffusion is a lower
+  bound taken from the standard cells, not measured from the macro.
+- ``ring_bridge_ring_reset`` and ``correlator_cell_stream_resets``: mutants
+  that no port can show.
+
+Not run for this release: a clean build of the release commit itself and
+``make signoff`` without ``--record``.
 
 Release 1.0
 ===========

@@ -12,79 +12,68 @@ in sky130hd at 80 MHz.
 
 ![Routed top level: eight SRAMs in the west, four routed strips stacked in the east](runs/correlator_core_route.png)
 
-Release 1.0 is the design laid out and signed off at both levels: both
-levels give SIGNOFF PASS (`correlator_core` with 31 checks, `correlator_strip`
-with 29, and both with `--release`), and the project's own checks across both
-levels pass (clock insertion and skew at ss and ff, the `vis_*` bound, scan
-flush and lengths, flat timing in every mode at ss and ff, and the IR split).
-The figures come from "the build of 54527d1": `make signoff THREADS=6
-SIGNOFF_ARGS=--record` from a clean checkout of 54527d1, which built both
-levels from synthesis to GDS. Its make target stopped at the core's rebuilt
-check, since the core's views came out a few ps from the committed ones, those
-of the build of 886318c; the new views were committed (558dc08)
-and the core's sign-off run and the project's checks ran by hand on the same
-checkout (runs/core_build_54527d1.rst). Release 1.0 is commit f069ad1; its notes,
-with the items still open, are doc/release.rst.
+Release 1.1 is the design laid out and signed off at both levels: both
+levels give SIGNOFF PASS inside `make signoff` from a clean checkout
+(`correlator_core` with 31 checks, `correlator_strip` with 29,
+`rebuilt` included, and both with `--release`), and the project's own checks
+across both levels pass (clock insertion and skew at ss and ff, the `vis_*`
+bound, scan flush and lengths, flat timing in every mode at ss and ff on
+parasitics joined at the strip pins, and the IR split). The figures come from
+"the build of 537e51a": two clean checkouts of 537e51a, each built with `make
+signoff THREADS=6 SIGNOFF_ARGS=--record` side by side, which gave the same
+design at every stage and the same views byte for byte
+(runs/build_repeat.rst). The core views that 537e51a
+commits came from a run of the same ECO code on the build of 2a54de0
+(runs/eco_round2.rst), and both clean builds wrote views equal to them. The
+release notes, with what changed since 1.0 and what is still open, are
+doc/release.rst.
 
-Since 1.0 the flow and constraints have changed, and the build of 2a54de0
-(runs/core_build.rst) is the candidate for release 1.1. Its strip gives
-SIGNOFF PASS inside `make signoff` from a clean checkout of 6f0fece, with
-views equal to the committed ones, and its strip port budgets now hold at the
-top in every mode. Its top fails sign-off on one net over its slew and
-capacitance limits (`correlator_core:electrical:*` in signoff/pending), so
-release 1.1 has not been made and 1.0 stays the last signed-off release. Two
-builds of that flow gave the same databases byte for byte through the top's
-first ECO round, and the same core views (runs/build_repeat.rst).
-
-Release 1.0 does not pass its own `make signoff` from a clean checkout. A
-clean checkout of 6bf6398 (release 1.0 with README and pending-row edits
-only), built with `make signoff THREADS=6` on a machine of the same kind with
-no other job running, gave SIGNOFF PASS on the strip, with views equal to
-the committed ones, and SIGNOFF FAIL on the core, on `rebuilt` alone: the
+Release 1.0 (f069ad1) does not pass its own `make signoff` from a clean
+checkout. A clean checkout of 6bf6398 (release 1.0 with README and
+pending-row edits only), built with `make signoff THREADS=6`, gave SIGNOFF
+PASS on the strip and SIGNOFF FAIL on the core, on `rebuilt` alone: the
 core's Liberty views differed in 16 to 28 entries (`vis_data[44]` cell_rise
 at ss 5.230 ns built against 5.116 ns committed) and its three SDC views in
-the register that the port delays reference. That build's top came out at
-+0.917 ns setup at ss and +0.185 ns hold at ff with 13,975 placed cells,
-against +0.914 ns, +0.186 ns and 13,973 committed, and it began detailed
-routing with 4 overflowed gcells, as the build of 54527d1 did. The RTL
-is frozen at commit 4307312 (see below).
+the register that the port delays reference. The cause was the ECO round's
+detailed route, which followed the environment of its session; 1.1 removes
+it (runs/build_repeat.rst). The RTL is frozen at commit 4307312 (see below).
 
 ## Targets and results
 
 Every figure names the run that made it and the commit it ran on. Figures at
 placement use ideal clocks, and figures through an SRAM rest on its
-typical-only model, so both are estimates. "Top sign-off" is
-`signoff run signoff/correlator_core.toml --record` (signoff 1.6d) on the build of 54527d1,
-with the core views from that build (558dc08), recorded in
-runs/signoff.csv and runs/core_build_54527d1.rst; "strip sign-off" is the strip's run in
-the same build.
+typical-only model, so both are estimates. "Top sign-off" is `signoff run
+signoff/correlator_core.toml --record` (signoff 1.6d) inside `make signoff` in
+the build of 537e51a, recorded in runs/signoff.csv and runs/release_build.rst;
+"strip sign-off" is the strip's run in the same build, and the project's
+checks ran there too.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Complex MACs per cycle | 136 | 136 | `signoff` bench, `test=workload,seed=1` | 931de6c, again at 54527d1 |
-| Last visibility after last sample, `vis_ready` high | at most 180 cycles | 157 cycles | `signoff` bench, `test=workload,seed=1` | 931de6c, again at 54527d1 |
-| MBIST run time | at most 4,000 cycles | 2,566 cycles | `signoff` bench, `test=mbist,seed=5` | 931de6c, again at 54527d1 |
+| Complex MACs per cycle | 136 | 136 | `signoff` bench, `test=workload,seed=1` | 931de6c, again at 537e51a |
+| Last visibility after last sample, `vis_ready` high | at most 180 cycles | 157 cycles | `signoff` bench, `test=workload,seed=1` | 931de6c, again at 537e51a |
+| MBIST run time | at most 4,000 cycles | 2,566 cycles | `signoff` bench, `test=mbist,seed=5` | 931de6c, again at 537e51a |
 | Cells at first synthesis | about 85,500 | 86,101 at `ACC_WIDTH` 28 | runs/cells.rst | 931de6c |
-| Strip sign-off | SIGNOFF PASS | SIGNOFF PASS, setup +1.516 ns, hold +0.071 ns at ff, 22.8 mW; also with `--release` | strip sign-off, runs/signoff.csv | 54527d1, as at 8a241ac, ed3dd77, 7772b50, c3ca4c8 and 1a28ebc |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks passed | top sign-off, runs/core_build_54527d1.rst | 54527d1 (views at 558dc08) |
-| Top setup and hold, every mode, ss/tt/ff | met | setup +0.914 ns (ss), hold +0.186 ns (ff) | top sign-off | 54527d1 |
-| Top DRC, LVS, antennas, routing | clean | clean, strips and SRAMs as black boxes | top sign-off | 54527d1 |
-| Top slew and capacitance | Liberty and SDC limits | none over, every mode and corner that the check reads | top sign-off | 54527d1 |
-| Registers on port paths | within 0.5 ns of the mean | 0.369 ns at ss | top sign-off | 54527d1 |
-| Clock pin slew at tt | at most 150 ps | 148.7 ps, none over | top sign-off | 54527d1 |
-| Clock insertion delay across both levels | at most 6.0 ns | 4.514 ns at ss, 1.666 ns at ff | `make check-clocks` | 54527d1 |
-| Clock skew across both levels | at most 0.8 ns | 0.687 ns at ss, 0.250 ns at ff | `make check-clocks` | 54527d1 |
-| `vis_*` output flop insertion at ss | at most 4.2 ns | 3.827 to 3.841 ns | `make check-clocks` | 54527d1 |
-| Flat timing across both levels | met, stream paths by name | met in func, shift and mbist at ss and ff (setup +0.838 ns at ss, hold +0.071 ns at ff, inside a strip); stream paths by name in the record | `make flat-timing`, runs/reports_54527d1/flat_timing_record.rst | 54527d1 |
-| Scan chains | 20, lengths within 10%, flushed | 20 chains of 1,068 to 1,069 flops (0.09%), each flushed on the final netlists | `make check-scan` | 54527d1 |
-| Static IR drop | within 3% per rail | 0.056% (VPWR) and 0.060% (VGND) across both levels, each with ideal supplies at its pins | top and strip sign-off, `make check-ir` | 54527d1 |
-| Top power | (figure) | 211.1 mW at tt on `test=workload,seed=1`, the strips at 22.8 mW each | top sign-off | 54527d1 |
-| Mutants caught, all and control | bars of the sign-off | core 29 of 30 and 20 of 20, strip 30 of 30 and 20 of 20 | `signoff` mutants on each level | 54527d1 |
-| Line and branch coverage | 90% | core 98.6% and 97.9%, strip 100% and 100% | `signoff` coverage on each level, in CI | 54527d1 |
+| Strip sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, setup +1.374 ns, hold +0.080 ns at ff, 23.1 mW; also with `--release` | strip sign-off | 537e51a |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks, `rebuilt` included; also with `--release` | top sign-off | 537e51a |
+| Top setup and hold, every mode, ss/tt/ff | met | setup +0.458 ns (ss), hold +0.200 ns (ff) | top sign-off | 537e51a |
+| Top DRC, LVS, antennas, routing | clean | clean, strips and SRAMs as black boxes | top sign-off | 537e51a |
+| Top slew and capacitance | Liberty and SDC limits | none over, every mode and corner that the check reads | top sign-off | 537e51a |
+| Registers on port paths | within 0.5 ns of the mean | 0.168 ns at ss | top sign-off | 537e51a |
+| Clock pin slew at tt | at most 150 ps | 149.2 ps, none over | top sign-off | 537e51a |
+| Clock insertion delay across both levels | at most 6.0 ns | 4.631 ns at ss, 1.722 ns at ff | `make check-clocks` | 537e51a |
+| Clock skew across both levels | at most 0.8 ns | 0.625 ns at ss, 0.269 ns at ff | `make check-clocks` | 537e51a |
+| `vis_*` output flop insertion at ss | at most 4.2 ns | 4.071 to 4.092 ns | `make check-clocks` | 537e51a |
+| Flat timing across both levels | met, stream paths by name | met in func, shift and mbist at ss and ff on the joined SPEF (setup +0.458 ns at ss, hold +0.080 ns at ff, inside a strip); stream paths by name in the record | `make flat-timing`, runs/reports_537e51a/flat_timing_record.rst | 537e51a |
+| Scan chains | 20, lengths within 10%, flushed | 20 chains of 1,068 to 1,069 flops (0.09%), each flushed on the final netlists | `make check-scan` | 537e51a |
+| Static IR drop | within 3% per rail | 0.057% (VPWR) and 0.061% (VGND) across both levels, each with ideal supplies at its pins | top and strip sign-off, `make check-ir` | 537e51a |
+| Top power | (figure) | 211.8 mW at tt on `test=workload,seed=1`, the strips at 23.1 mW each | top sign-off | 537e51a |
+| Mutants caught, all and control | bars of the sign-off | core 29 of 30 and 20 of 20, strip 30 of 30 and 20 of 20 | `signoff` mutants on each level | 537e51a |
+| Line and branch coverage | 90% | core 98.6% and 97.9%, strip 100% and 100% | `signoff` coverage on each level, in CI | 537e51a |
 | Channels between strips | at most 30 um | 29.92 um | runs/core_place.rst | e6c2906 |
 | SRAM keep-out on pinned faces | 60 um | at least 60.26 um | runs/core_place.rst | e6c2906 |
 
-The closure trials that led to this build (v7 to v16), each with its
+The closure trials that led to release 1.0 (v7 to v16), each with its
 figures, are in runs/core_closure.rst and the runs table, runs/runs.rst. The
 last top before closure (adb8017, signed off at 67f3ec7 with clocks and
 electrical open) is in runs/core_signoff.rst.
@@ -103,9 +92,10 @@ die 2,764.60 x 1,928.48 um and core 2,746.20 x 1,906.72 um.
 Closed: the specification (doc/plan.rst, doc/interface.rst, with the review
 table in doc/design_review.rst), the reference model and its directed cases,
 the full RTL, the self-checking bench with mutants, the constraints for the
-`func`, `shift` and `mbist` modes, both levels to GDS with SIGNOFF PASS in
-the build of 54527d1, the project's checks across both levels, the hand-off views, the
-scan and MBIST description and release 1.0 (doc/release.rst).
+`func`, `shift` and `mbist` modes, both levels to GDS with SIGNOFF PASS in the
+build of 537e51a, the project's checks across both levels, the hand-off
+views, the scan and MBIST description, and releases 1.0 and 1.1
+(doc/release.rst).
 
 Closure of the top (runs/core_closure.rst, review rows C1 to C10): the SRAM
 block's clock is built by channel, registers far from their tree buffer get a
@@ -115,43 +105,43 @@ the clock branches with derates off, repairs slew and capacitance to half
 their limits and hold to 0.2 ns, bounds its diode rounds and routes only the
 changed nets.
 
+Since 1.0 (doc/release.rst, runs/eco_round2.rst): the top's build repeats
+from a clean checkout (two clean builds of 537e51a gave the same databases
+and views), every flat session reads SPEF joined at the strip pins with 0
+partially annotated drivers, the strip's port budgets are split from one
+cycle on the top's use and every group is within its budget at the top, and
+a second ECO round puts a `buf_8` beside the driver of a net still over a
+limit and trims the clock skew with one delay at the earliest branch. The
+bench run `test=extremes,seed=12` at both levels catches the core `--seed 3`
+accumulator survivor (runs/accumulator_extremes.rst).
+
 Open, each listed in signoff/pending with its figure, the project's one list
 of open items:
 
-- One net of the top of the build of 2a54de0, `_1360_` in the SRAM block,
-  over its limits at ss: 348 fF against 326.9 fF and 1.962 ns of slew on 12
-  pins. Its route runs round the congested channel between the SRAM rows,
-  which the repair does not see (`correlator_core:electrical:*`).
-- Global route overflow before detailed routing: the antenna rounds end with
-  3 units of overflow in the SRAM block in the build of 2a54de0, and the new
-  reroute passes take them to 1 (`core_global_route_overflow`).
-- The top's build repeats through the first ECO round in two builds; the
-  views of two clean builds of one commit have not been compared yet
-  (`top_build_repeats`).
+- Global route overflow before detailed routing: 1 overflowed gcell in the
+  channel between SRAM rows 0 and 1 (`core_global_route_overflow`).
+  Detailed routing ends with 0 violations. A study on the release build's
+  clock tree found two causes, the register bank's station delay registers
+  taken for station logic by the band rule and the SRAM channels' clock
+  buffers placed at the middle of the east SRAM column, and with both fixed
+  one global route read 0 at every step; the change moves the placement and
+  waits for a build of its own.
 - The SRAM abstract's output diffusion is a lower bound taken from the
   standard cells, not measured from the macro (`sram_output_diffusion`).
 - Three kinds of mutant that no port can show: the bridge's redundant return
   to idle on a ring reset, the resets of the cells' stream flops, and the
-  accumulator's upper bits beyond the longest block.
-
-Closed since 1.0: the bench run `test=extremes,seed=12` at both levels, which
-catches the core `--seed 3` accumulator survivor (runs/accumulator_extremes.rst);
-the strip's port budgets, split from one cycle on the top's
-use with the joined parasitics, with the top's drivers and loads (every group
-within its budget on the build of 2a54de0, runs/core_build.rst), and the flat
-sessions' boundary wires (`scripts/join_spef.py`, runs/flat_parasitics.rst).
+  accumulator's upper bits, where a turn back across 2^18 of a half sum is
+  not made in every cell.
 
 Known weaknesses, not in the sign-off's checks:
 
-- The top's build does not repeat: the builds of 886318c and 54527d1 came
-  out 3 ps apart in setup and 2 ps in skew, and a clean build of 6bf6398
-  failed the core's rebuilt check (above). The statement in earlier
-  versions of this file that the ECO round repeats from a clean start was
-  not supported (`top_build_repeats`).
-- The strip's clock skew of 0.352 ns at ss is over the plan's 0.3 ns share,
-  and its hold slack at ff (+0.071 ns) is below its flow's 0.08 ns repair
-  margin at the clock tree, though over the 0.05 ns aimed at after global
-  route.
+- The stage databases of two clean builds are equal as DEF, netlist, guides
+  and SPEF, and the views equal byte for byte, but from the global route
+  stage on the two `.odb` files differ in a few bytes of internal object
+  order (runs/build_repeat.rst).
+- The strip's clock skew of 0.285 ns at ss is within the plan's 0.3 ns share,
+  and its hold slack at ff (+0.080 ns) equals its flow's repair margin at the
+  clock tree.
 - Both IR figures assume ideal supplies at the level's pins: the top's at its
   met5 straps, not at the chip's bumps.
 - The ECO rounds' global route runs in a session that starts from a routed
@@ -162,21 +152,24 @@ Known weaknesses, not in the sign-off's checks:
 - The joined SPEF keeps each level's coupling as it was extracted, so the
   coupling between a top wire and a strip wire across the strip's edge is in
   neither file.
-- The clock check's skew at ss is 0.799 ns on the build of 2a54de0, against
-  its 0.8 ns limit.
+- `_1360_` still runs about 1.7 mm round the SRAM channel (321.3 fF), now
+  driven by a `buf_8`; the congestion that sends it there is the open
+  overflow item above.
+- The `vis_*` flops stand at 4.071 to 4.092 ns at ss after the skew trim,
+  0.108 ns under their 4.2 ns limit.
 
 ## Hand-off
 
 | Item | Where | Built by |
 |---|---|---|
 | Partition abstract and timing views (ss, tt, ff) | `views/correlator_strip/` | `make handoff` |
-| Core abstract, timing views, constraints per mode | `views/correlator_core/` (from the build of 54527d1) | `make handoff` |
+| Core abstract, timing views, constraints per mode | `views/correlator_core/` (equal to those of the build of 537e51a) | `make handoff` |
 | Core netlist, SPEF per corner, GDS | `build/correlator_core/` | `make final`, checked by `make check-gds` |
 | Hand-off notes: files, sizes, top cells | doc/handoff.rst | by hand from `make handoff` |
 | Scan and MBIST description, chain table | doc/test.rst, doc/scan_chains.rst | `make scan-table` |
-| Partition budgets against the top's use | runs/reports_54527d1/port_budgets.rst, doc/integration.rst | `make port-budgets` |
-| Flat timing across both levels | runs/reports_54527d1/flat_timing_record.rst | `make flat-timing-record`, `make flat-timing` |
-| SRAM read path by station (estimate) | runs/reports_54527d1/sram_read_paths.rst | `make sram-read-paths` |
+| Partition budgets against the top's use | runs/reports_537e51a/port_budgets.rst, doc/integration.rst | `make port-budgets` |
+| Flat timing across both levels | runs/reports_537e51a/flat_timing_record.rst | `make flat-timing-record`, `make flat-timing` |
+| SRAM read path by station (estimate) | runs/reports_537e51a/sram_read_paths.rst | `make sram-read-paths` |
 | Integration notes | doc/integration.rst, doc/interface.rst | by hand |
 | Release notes | doc/release.rst | by hand |
 
@@ -209,9 +202,9 @@ levels, the strip's flow through placement with `signoff run --early`, the
 floorplan check, the endpoint check's bad inputs and the global route
 stage's overflow count on a table and on output without one, then the top's flow
 through placement with the same checks, and the floorplan check's bad-input
-cases. A clean-clone `.ci/run` of af92141 with an empty HOME passed in
-24 min 29 s (ALL TESTS PASSED); the commits after it change records and
-documents only.
+cases. A clean-clone `.ci/run` of 537e51a with an empty HOME passed in 30 min 15 s
+(ALL TESTS PASSED), beside the two release builds; the commits after it
+change records and documents only.
 
 The flow is a Tcl library in `flow/lib` with setup, floorplan, clock and ECO
 files for each block in `flow/correlator_strip` and `flow/correlator_core`,
@@ -237,10 +230,10 @@ stage's result does not depend on who runs it. The flat sessions at the top
 read one SPEF a corner joined across the strip pins (`make flat-parasitics`). `make signoff`
 runs all of it from a clean checkout, both levels to GDS, their hand-off views
 and sign-off runs, and the project's checks, at a pinned thread count
-(`THREADS=6` for the build of 54527d1); with `SIGNOFF_ARGS=--record` the sign-off figures go to
-runs/signoff.csv. It runs outside CI: the build of 54527d1 took 2 h 54 min to
-the core's first sign-off run, with another build beside it, and 37 min more
-for the core's second run and the checks. `make handoff`
+(`THREADS=6` for the build of 537e51a); with `SIGNOFF_ARGS=--record` the
+sign-off figures go to runs/signoff.csv, and without it the record check
+compares them with that file. It runs outside CI: each of the two builds of
+537e51a took 3 h 45 min and 3 h 46 min, side by side. `make handoff`
 copies the views into `views/`, where the sign-off's rebuilt check holds them.
 `make test-checks` shows each project check failing on its bad inputs.
 
