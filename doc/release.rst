@@ -15,9 +15,17 @@ same views byte for byte (``runs/build_repeat.rst``). ``signoff run --release`` 
 of the first. The core views committed at 537e51a came from a run of the same
 ECO code on the build of 2a54de0 (``runs/eco_round2.rst``); the two clean
 builds wrote views equal to them. The release commit adds only records,
-documents and ``runs/signoff.csv`` from the first build. No clean build of the
-release commit itself, and no ``make signoff`` without ``--record`` (whose
-``record`` check compares the figures with ``runs/signoff.csv``), has run.
+documents and ``runs/signoff.csv`` from the first build.
+
+After the release, a clean checkout of the release commit 6912f45 ran ``make
+signoff THREADS=6`` without ``--record`` and with no lock present, alone on a
+15-core machine. It exited 0 in 1 h 55 min with SIGNOFF PASS at both levels
+(strip 29 checks, core 31), ``rebuilt`` and ``record`` included, so the
+figures matched ``runs/signoff.csv``. The ``lock`` check had nothing to judge
+there. The project's checks passed (scan, clocks, flat timing and the IR
+split), and every figure equalled the one given below: core +0.458 / +0.200
+ns, skew 0.625 ns, 149.2 ps, 211.8 mW and 14,098 placed cells, strip +1.374 /
++0.080 ns.
 
 What changed from 1.0, and why
 ------------------------------
@@ -125,8 +133,8 @@ attempts.
 - ``ring_bridge_ring_reset`` and ``correlator_cell_stream_resets``: mutants
   that no port can show.
 
-Not run for this release: a clean build of the release commit itself and
-``make signoff`` without ``--record``.
+The clean build of the release commit without ``--record``, described above,
+ran after the release.
 
 Release 1.0
 ===========
