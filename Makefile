@@ -36,7 +36,7 @@ $(BUILD_DIR)/1_synth.v: $(RTL_FILES) flow/lib/synth.tcl flow/lib/sky130hd.tcl $(
 	yosys -q -c flow/lib/synth.tcl -l $(LOG_DIR)/1_synth.log
 
 $(BUILD_DIR)/2_floorplan.odb: $(BUILD_DIR)/1_synth.v flow/lib/floorplan.tcl flow/lib/pins.tcl \
-  $(wildcard flow/$(BLOCK)/floorplan.tcl flow/$(BLOCK)/pdn.tcl) $(STAGE_COMMON)
+  $(wildcard flow/$(BLOCK)/floorplan.tcl flow/$(BLOCK)/bands.tcl flow/$(BLOCK)/pdn.tcl) $(STAGE_COMMON)
 	rm -f $@
 	$(OPENROAD) flow/lib/floorplan.tcl 2>&1 | tee $(LOG_DIR)/2_floorplan.log
 

@@ -138,8 +138,14 @@ for {set index 1} {$index < [llength $sram_edges] - 1} {incr index 2} {
   lappend channel_ys [expr {([lindex $sram_edges $index] + [lindex $sram_edges [expr {$index + 1}]]) / 2}]
 }
 lappend channel_ys [expr {([lindex $sram_edges end] + [microns [[$block_db getCoreArea] yMax]]) / 2}]
-set channel_middle_x [expr {([microns [[lindex $sram_boxes 0] xMin]] + $sram_block_right) / 2}]
-utl::info FLW 126 "SRAM block channels at y [join [lmap y $channel_ys {format %.1f $y}] {, }] um"
+
+# The gap between the two SRAM columns, from the macros' own edges
+set column_lefts [lsort -real -unique [lmap box $sram_boxes {microns [$box xMin]}]]
+set west_column_right [microns [tcl::mathfunc::max {*}[lmap box $sram_boxes \
+  {expr {[microns [$box xMin]] == [lindex $column_lefts 0] ? [$box xMax] : [continue]}}]]]
+set gap_middle_x [expr {($west_column_right + [lindex $column_lefts end]) / 2}]
+utl::info FLW 126 "SRAM block channels at y [join [lmap y $channel_ys {format %.1f $y}] {, }] um,\
+  column gap at x [format %.1f $gap_middle_x] um"
 
 proc nearest_channel {y} {
   set best 0
@@ -242,7 +248,7 @@ set branch_source_net [[$last_trunk_buffer findITerm A] getNet]
 set hub_nets [dict create \
   west [clock_buffer_at clock_west_hub $spine_x $spine_top $branch_source_net] \
   north [clock_buffer_at clock_north_hub $spine_x $spine_top $branch_source_net] \
-  gates [clock_buffer_at clock_gates_hub $channel_middle_x $channel_y $trunk_net] \
+  gates [clock_buffer_at clock_gates_hub $gap_middle_x $channel_y $trunk_net] \
   south [clock_buffer_at clock_south_hub $spine_x $channel_y $branch_source_net]]
 
 # BRANCHES
@@ -253,8 +259,12 @@ set hub_nets [dict create \
 # bands into halves above and below the stack's middle, so that each branch
 # has a shallower tree than one over the whole die.
 set stack_x0 [lindex [pin_point [lindex $strip_pins 0]] 0]
-set stack_y1 [expr {[lindex $strip_ys 0] + 200.0}]
-set stack_y0 [expr {[lindex $strip_ys end] - 200.0}]
+# The north and south branches take the registers beyond the stack's own
+# edges. Measured 200 um from the outer strips' clock pins instead, the
+# south bus registers of a narrower south band fell to the east branch.
+set strip_boxes [lmap pin $strip_pins {[$pin getInst] getBBox}]
+set stack_y1 [microns [tcl::mathfunc::max {*}[lmap box $strip_boxes {$box yMax}]]]
+set stack_y0 [microns [tcl::mathfunc::min {*}[lmap box $strip_boxes {$box yMin}]]]
 set band_pins [dict create]
 for {set index 0} {$index < [llength $channel_ys]} {incr index} {
   dict set band_pins channel_$index {}
@@ -275,6 +285,13 @@ foreach pin $leaf_pins {
     dict lappend band_pins south $pin
   } else {
     dict lappend band_pins east_$half $pin
+  }
+}
+# A band with no registers gets no branch
+dict for {band pins} $band_pins {
+  if {[llength $pins] == 0} {
+    utl::info FLW 155 "clock branch $band has no sinks and is left out"
+    dict unset band_pins $band
   }
 }
 set branches [list sram gates vis {*}[dict keys $band_pins]]
@@ -346,16 +363,30 @@ foreach branch {sram gates} {
       dict lappend channel_pins [nearest_channel [lindex [pin_point $pin] 1]] $pin
     }
   }
+  # Channels more than 60 um above the root form the upper half
   set halves [dict create]
   foreach channel [dict keys $channel_pins] {
-    dict lappend halves [expr {[lindex $channel_ys $channel] > $root_y + $sram_channel ? "upper" : "lower"}] $channel
+    dict lappend halves [expr {[lindex $channel_ys $channel] > $root_y + 60.0 ? "upper" : "lower"}] $channel
   }
+  # Each channel's buffer stands in the column gap, where the wires to both
+  # columns' pins part. Only a channel whose sinks all lie in one column gets
+  # its buffer at their middle instead. Placed at the middle of the east
+  # column, every channel's clock nets met on one gcell column with met3 as
+  # their only horizontal layer, and the read channel of rows 0 and 1
+  # overflowed there in global routing.
   dict for {half channels} $halves {
     set half_y [expr {[tcl::mathop::+ {*}[lmap channel $channels {lindex $channel_ys $channel}]] / [llength $channels]}]
-    set half_net [clock_buffer_at clock_${branch}_${half} $channel_middle_x $half_y $root_net]
+    set half_net [clock_buffer_at clock_${branch}_${half} $gap_middle_x $half_y $root_net]
     foreach channel $channels {
-      move_pins [dict get $channel_pins $channel] [clock_buffer_at clock_${branch}_channel_$channel \
-        $channel_middle_x [lindex $channel_ys $channel] $half_net]
+      set pins [dict get $channel_pins $channel]
+      set pin_xs [lmap pin $pins {lindex [pin_point $pin] 0}]
+      set channel_x $gap_middle_x
+      if {[tcl::mathfunc::max {*}$pin_xs] < $gap_middle_x || [tcl::mathfunc::min {*}$pin_xs] > $gap_middle_x} {
+        set channel_x [lindex [sink_centre $pins] 0]
+      }
+      utl::info FLW 154 [format "%s channel %d: %d sinks, buffer at x %.1f um" $branch $channel [llength $pins] $channel_x]
+      move_pins $pins [clock_buffer_at clock_${branch}_channel_$channel \
+        $channel_x [lindex $channel_ys $channel] $half_net]
     }
   }
 }

@@ -38,8 +38,8 @@ proc place_fixed {instance x y orientation} {
 # Station s sits in row s/2 (row 0 north) and column s%2 (column 0 west). The
 # rows alternate R0 and MX from the south, so rows 0-1 and 2-3 share a read
 # channel over their port 1 faces and rows 1-2 share the write channel. Every
-# pinned face, the outer ones included, keeps sram_channel to its neighbour or
-# to the core edge.
+# pinned face, the outer ones included, keeps its channel in sram_channels to
+# its neighbour or to the core edge.
 lassign [master_size $sram_master] sram_width sram_height
 set core_left [expr {$core_margin_sites * $site_width}]
 set core_bottom [expr {$core_margin_rows * $row_height}]
@@ -52,23 +52,24 @@ set core_bottom [expr {$core_margin_rows * $row_height}]
 set sram_origin_grid 0.68
 set sram_origin_offset 0.15
 set sram_rows 4
+set channels_below_rows [lmap channel {south_edge read_south write read_north} {dict get $sram_channels $channel}]
 set sram_row_bottom {}
 set previous_top $core_bottom
-for {set row_from_south 0} {$row_from_south < $sram_rows} {incr row_from_south} {
-  set lowest_top [expr {$previous_top + $sram_channel + $sram_height}]
+foreach channel $channels_below_rows {
+  set lowest_top [expr {$previous_top + $channel + $sram_height}]
   set top [snap_up $lowest_top $gcell_pitch $sram_top_offset]
   set bottom [expr {$top - $sram_height}]
   set bottom [expr {$sram_origin_offset + round(($bottom - $sram_origin_offset) / $sram_origin_grid) * $sram_origin_grid}]
-  if {$bottom < $previous_top + $sram_channel} {
+  if {$bottom < $previous_top + $channel} {
     set bottom [expr {$bottom + $sram_origin_grid}]
   }
   lappend sram_row_bottom $bottom
   set previous_top [expr {$bottom + $sram_height}]
 }
-set sram_block_top [expr {$previous_top + $sram_channel}]
+set sram_block_top [expr {$previous_top + [dict get $sram_channels north_edge]}]
 
-set sram_column_left [list [snap_up [expr {$core_left + $sram_channel}] [expr {2 * $site_width}]]]
-lappend sram_column_left [snap_up [expr {[lindex $sram_column_left 0] + $sram_width + $sram_channel}] [expr {2 * $site_width}]]
+set sram_column_left [list [snap_up [expr {$core_left + $sram_west_channel}] [expr {2 * $site_width}]]]
+lappend sram_column_left [snap_up [expr {[lindex $sram_column_left 0] + $sram_width + $sram_column_gap}] [expr {2 * $site_width}]]
 set sram_block_right [expr {[lindex $sram_column_left 1] + $sram_width}]
 
 # STRIP STACK GEOMETRY
@@ -139,11 +140,12 @@ for {set index 0} {$index < 3} {incr index} {
 
 # GROUPS
 # The strip stack is ringed by bands, each a region that holds its own logic
-# only: the framer, the feed stage, the row skew registers and the MBIST
-# controller to the west, the south bus stages, and the collector to the east,
-# level with the dump pins. The north band runs on over the east band to the
-# east edge and holds the north bus stages, and the ring node, bridge and
-# register bank beside the ring pins in its east end. The register bank's
+# only: the framer with the aligners' fill counters and output registers, the
+# feed stage, the row skew registers and the MBIST controller to the west, the
+# south bus stages, and the collector to the east, level with the dump pins.
+# The north band runs on over the east band to the east edge and holds the
+# north bus stages, and the ring node, bridge and register bank beside the
+# ring pins in its east end. The register bank's
 # wires to the framer and the aligners then cross the stack in the north band,
 # not in a 30 um channel between strips. Everything else is station logic,
 # which the bands keep inside the SRAM block, where each aligner follows its
@@ -152,7 +154,7 @@ for {set index 0} {$index < 3} {incr index} {
 # bands, because the global placer then misjudges the free area and diverges.
 set stack_top [lindex [dict get $strip_box 0] 3]
 set stack_bottom [lindex [dict get $strip_box 3] 1]
-set sram_block_edge [expr {$sram_block_right + $sram_channel / 2}]
+set sram_block_edge [expr {$sram_block_right + $sram_east_channel}]
 # The bands stop band_gap short of the core edge, where the port buffers,
 # which join no group, sit beside their pins.
 set inner_bottom [expr {$core_bottom + $band_gap}]
@@ -164,70 +166,7 @@ set band_boxes [dict create \
   south_band [list $strip_left $inner_bottom $strip_right [expr {$stack_bottom - $band_gap}]] \
   east_band [list [expr {$strip_right + $band_gap}] $inner_bottom $inner_right $stack_top]]
 
-proc band_of {name} {
-  if {[regexp {^g_station\[(\d+)\]\.} $name -> station]} {
-    return station_$station
-  } elseif {[string match "u_feeder.g_north*" $name]} {
-    return north_band
-  } elseif {[string match "u_feeder.g_south*" $name]} {
-    return south_band
-  } elseif {[regexp {^(u_feeder|u_framer|u_mbist)\.} $name]} {
-    return west_band
-  } elseif {[string match "u_collector.*" $name]} {
-    return east_band
-  } elseif {[regexp {^(u_ring_node|u_bridge|u_registers)\.} $name]} {
-    return north_band
-  }
-  return ""
-}
-
-set label [dict create]
-set undecided {}
-foreach instance [$block_db getInsts] {
-  if {[[$instance getMaster] isBlock]} {
-    continue
-  }
-  set owner [band_of [string map {\\ ""} [$instance getName]]]
-  if {$owner ne ""} {
-    dict set label $instance $owner
-  } else {
-    lappend undecided $instance
-  }
-}
-
-# Synthesis leaves most gates without a hierarchical name. Each unnamed gate
-# takes the label that most of its neighbours had after the previous pass,
-# which walks the logic cones one level a pass. Clock, reset and scan nets are
-# too wide to say anything and are not counted.
-set vote_fanout_limit 16
-for {set pass 0} {$pass < 50 && [llength $undecided] > 0} {incr pass} {
-  set still_undecided {}
-  set decided {}
-  foreach instance $undecided {
-    set votes [dict create]
-    foreach terminal [$instance getITerms] {
-      set net [$terminal getNet]
-      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > $vote_fanout_limit} {
-        continue
-      }
-      foreach neighbour [$net getITerms] {
-        set other [$neighbour getInst]
-        if {[dict exists $label $other]} {
-          dict incr votes [dict get $label $other]
-        }
-      }
-    }
-    if {[dict size $votes] == 0} {
-      lappend still_undecided $instance
-    } else {
-      lappend decided $instance [lindex [lsort -stride 2 -index 1 -integer -decreasing $votes] 0]
-    }
-  }
-  foreach {instance owner} $decided {
-    dict set label $instance $owner
-  }
-  set undecided $still_undecided
-}
+source flow/correlator_core/bands.tcl
 
 set band_members [dict create]
 dict for {instance owner} $label {
@@ -298,5 +237,5 @@ place_edge_pins south [concat scan_en test_mode [bus_bits scan_in*] [bus_bits sc
   mbist_start mbist_done mbist_fail] $west_band_centre
 
 # The core clock and reset enter at the southwest corner, west of the SRAM
-# block, so no macro lies within sram_channel of the clock pin
-place_edge_pins south [list core_clk core_rst_n] [expr {$core_left + $sram_channel / 2}]
+# block, under the west channel, so no macro stands over the clock pin
+place_edge_pins south [list core_clk core_rst_n] [expr {$core_left + $sram_west_channel / 2}]

@@ -59,7 +59,7 @@ proc channel_boxes {} {
   }
 
   set left [$core xMin]
-  set right [expr {[lindex $columns 1 1] + [ord::microns_to_dbu $::sram_channel]}]
+  set right [expr {[lindex $columns 1 1] + [ord::microns_to_dbu $::sram_east_channel]}]
   set top [lindex $rows 0 1]
   set bottom [lindex $rows 3 0]
   set boxes [list \

@@ -57,14 +57,19 @@ set core_utilization 0.60
 set core_aspect_ratio 0.70
 set core_margin_sites 20
 set core_margin_rows 4
-set sram_channel 60.0
+# SRAM block channels by face, from the south, derived in the plan from the
+# wires that cross each one
+set sram_channels {south_edge 35.0 read_south 55.0 write 55.0 read_north 55.0 north_edge 35.0}
+set sram_west_channel 35.0
+set sram_column_gap 45.0
+set sram_east_channel 30.0
 set macro_halo 5.0
 set sram_top_offset 0.8
 set strip_channel 30.0
-set west_band_width 180.0
+set west_band_width 150.0
 # The 448 dump wires from the four strips converge on the collector in the
 # east band. At 120 um its vertical tracks overflowed in global routing.
-set east_band_width 180.0
+set east_band_width 130.0
 set band_gap 10.0
 set signal_layers {met1 met4}
 # Clock nets keep to the thicker met3 and met4. Let onto met2, the long feeds
