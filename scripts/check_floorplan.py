@@ -1,4 +1,5 @@
 import argparse
+import math
 import os
 import re
 import sys
@@ -31,7 +32,6 @@ STRIP_ASPECT = 4.0           # width over height
 ASPECT_TOLERANCE = 0.05
 COLUMN_PAIRS = 120           # D 64 data and 16 valid, U 32 data and 8 valid
 SRAM_COUNT = 8
-SRAM_KEEP_OUT = 60.0         # um
 CHANNEL_LIMIT = 30.0         # um, the specification's limit between strips
 CLOCK_CORNER_REACH = 100.0   # um from the west corner
 FIXED = ("FIRM", "LOCKED")
@@ -506,35 +506,114 @@ def face_gap(box, face, other):
     return ahead if beside and ahead >= 0 else None
 
 
+# Channels across the SRAM rows, from the north
+def row_channels():
+    pairs = setting("sram_channels")
+    channels = dict(zip(pairs[::2], map(float, pairs[1::2])))
+    names = ["north_edge", "read_north", "write", "read_south", "south_edge"]
+    missing = [name for name in names if name not in channels]
+    if len(pairs) % 2 or missing:
+        raise ValueError(f"sram_channels sets no {' '.join(missing) or 'value for its last name'}")
+    return [(name, channels[name]) for name in names]
+
+
+# The face's channel follows from its position in the 2 x 4 block
+def sram_channels():
+    across_rows = row_channels()
+    return {"north": across_rows[:4], "south": across_rows[1:],
+            "west": [("sram_west_channel", float(setting("sram_west_channel")[0])),
+                     ("sram_column_gap", float(setting("sram_column_gap")[0]))],
+            "east": [("sram_column_gap", float(setting("sram_column_gap")[0])),
+                     ("sram_east_channel", float(setting("sram_east_channel")[0]))]}
+
+
+# The west band's region is the nearest object east of column 1. The global
+# placer's regions are removed after it runs, so they are read from the
+# floorplan database.
+def region_boxes():
+    floorplan = load(floorplan_path) if os.path.abspath(floorplan_path) != os.path.abspath(options.odb) else block
+    corners = [(area.xMin(), area.yMin(), area.xMax(), area.yMax()) for area in (floorplan.getDieArea(), block.getDieArea())]
+    if corners[0] != corners[1]:
+        raise ValueError(f"{floorplan_path} has another outline")
+    boxes = [box for region in floorplan.getRegions() for box in region.getBoundaries()]
+    if not boxes:
+        raise ValueError(f"{floorplan_path} holds no placement region")
+    return boxes
+
+
+def station_label(instance):
+    match = re.search(r"g_station\[(\d+)\]", plain_name(instance))
+    return match.group(1) if match else plain_name(instance)
+
+
+# Each pinned face is measured to the nearest macro, placement region or core
+# edge in front of it
 def check_keep_outs():
     core = block.getCoreArea()
-    others = macros()
-    worst = (float("inf"), "no SRAM")
-    for sram in instances_of(setting("sram_master")[0]):
-        box = sram.getBBox()
-        edge = {"north": core.yMax() - box.yMax(), "south": box.yMin() - core.yMin(),
-                "east": core.xMax() - box.xMax(), "west": box.xMin() - core.xMin()}
-        for face in {nearest_face(iterm.getBBox(), box) for iterm in sram.getITerms() if not is_supply(iterm)}:
-            gaps = [face_gap(box, face, other.getBBox()) for other in others if other.getId() != sram.getId()]
-            gap = microns(min([gap for gap in gaps if gap is not None] + [edge[face]]))
-            worst = min(worst, (gap, f"{plain_name(sram)} {face}"))
-    channel = float(setting("sram_channel")[0])
-    faults = [f"sram_channel {channel:g}"] if channel < SRAM_KEEP_OUT else []
-    faults += [f"{worst[0]:.2f} um at {worst[1]}"] if worst[0] < SRAM_KEEP_OUT else []
-    return faults, f"smallest clearance of a pinned SRAM face {worst[0]:.2f} um ({worst[1]}), limit {SRAM_KEEP_OUT:g}"
+    channels = sram_channels()
+    rows = sram_rows()
+    if [len(row) for row in rows] != [2] * 4:
+        raise ValueError(f"SRAM rows of {' '.join(str(len(row)) for row in rows)} macros, so the faces' channels are unknown")
+    others = [(macro.getId(), macro.getBBox()) for macro in macros()] + [(None, box) for box in region_boxes()]
+    faults = [f"{name} {value:g}" for face in channels.values() for name, value in face if value <= 0]
+    clearances = {name: [] for face in ("north", "south", "west", "east") for name, _ in channels[face]}
+    worst = (float("inf"), "")
+    for row_index, row in enumerate(rows):
+        for column, sram in enumerate(sorted(row, key=lambda sram: sram.getBBox().xMin())):
+            box = sram.getBBox()
+            edge = {"north": core.yMax() - box.yMax(), "south": box.yMin() - core.yMin(),
+                    "east": core.xMax() - box.xMax(), "west": box.xMin() - core.xMin()}
+            position = {"north": row_index, "south": row_index, "west": column, "east": column}
+            for face in sorted({nearest_face(iterm.getBBox(), box) for iterm in sram.getITerms() if not is_supply(iterm)}):
+                name, channel = channels[face][position[face]]
+                gaps = [face_gap(box, face, other) for identity, other in others if identity != sram.getId()]
+                gap = min([gap for gap in gaps if gap is not None] + [edge[face]])
+                clearances[name].append(f"{station_label(sram)}:{microns(gap):.2f}")
+                if gap < round(channel * block.getDbUnitsPerMicron()):
+                    faults.append(f"{plain_name(sram)} {face} {microns(gap):.2f} um, {name} {channel:g}")
+                worst = min(worst, (microns(gap) - channel, f"{plain_name(sram)} {face}, {name} {channel:g}"))
+    settings_by_name = dict(pair for face in channels.values() for pair in face)
+    listed = "; ".join(f"{name} {settings_by_name[name]:g}: {' '.join(gaps)}" for name, gaps in clearances.items())
+    return faults, f"smallest margin {worst[0]:.2f} um ({worst[1]}); clearances in um by channel and station, {listed}"
 
 
 def check_clock_corner():
     core, die = block.getCoreArea(), block.getDieArea()
-    nearest = min((microns(max(macro.getBBox().xMin() - core.xMin(), macro.getBBox().yMin() - core.yMin())),
-                   plain_name(macro)) for macro in macros())
-    faults = [f"{nearest[1]} within {SRAM_KEEP_OUT:g} um of the corner"] if nearest[0] < SRAM_KEEP_OUT else []
+    south_edge = dict(row_channels())["south_edge"]
+    pins = {}
+    faults = []
     for name in ("core_clk", "core_rst_n"):
         bterm = block.findBTerm(name)
         boxes = pin_boxes(bterm) if bterm else []
-        if not boxes or edge_of(boxes[0], die) != "south" or microns(boxes[0].xMax() - die.xMin()) > CLOCK_CORNER_REACH:
+        if not boxes:
+            faults.append(f"{name} has no pin")
+            continue
+        pins[name] = boxes[0]
+        if edge_of(boxes[0], die) != "south" or microns(boxes[0].xMax() - die.xMin()) > CLOCK_CORNER_REACH:
             faults.append(f"{name} not on the south edge within {CLOCK_CORNER_REACH:g} um of the west corner")
-    return faults, f"nearest macro {nearest[0]:.2f} um from the southwest core corner ({nearest[1]})"
+    if not pins:
+        return faults, "no clock pin"
+
+    # macros over the pins
+    distances = []
+    for macro in macros():
+        box = macro.getBBox()
+        for name, pin in pins.items():
+            if box.xMin() < pin.xMax() and pin.xMin() < box.xMax():
+                faults.append(f"{plain_name(macro)} stands over {name}")
+            distance = math.hypot(max(box.xMin() - pin.xMax(), pin.xMin() - box.xMax(), 0), max(box.yMin() - pin.yMax(), 0))
+            distances.append((distance, plain_name(macro), box))
+    if not distances:
+        raise ValueError("no macro")
+    _, nearest, box = min(distances, key=lambda entry: entry[0])
+    height = microns(box.yMin() - core.yMin())
+    if box.yMin() - core.yMin() < round(south_edge * block.getDbUnitsPerMicron()):
+        faults.append(f"{nearest} {height:.2f} um above the core, south_edge {south_edge:g}")
+    placed = ", ".join(f"{name} at {microns(pin.xMin() - die.xMin()):.2f} to {microns(pin.xMax() - die.xMin()):.2f} um"
+                       for name, pin in pins.items())
+    return faults, (f"{placed} from the west corner, reach {CLOCK_CORNER_REACH:g}; nearest macro {nearest} spans x "
+                    f"{microns(box.xMin() - die.xMin()):.2f} to {microns(box.xMax() - die.xMin()):.2f} um, "
+                    f"lower edge {height:.2f} um above the core, south_edge {south_edge:g}")
 
 
 def check_strip_stack():
