@@ -88,7 +88,12 @@ foreach instance [$block_db getInsts] {
   }
 }
 
-# Ports. The MBIST pins sit under the west band.
+# Ports. The MBIST pins sit under the west band. The vis_* pins stand on the
+# north edge above the east band, at the north band's east end, and their
+# registers join that band so that they stand at their pins. In the east band
+# they stood 270 to 480 um south of the pins, and their clock branch came at
+# 4.33 to 4.41 ns at ss on global routes, over the 4.2 ns that the output
+# budget allows them.
 foreach port [$block_db getBTerms] {
   set name [$port getName]
   set owner ""
@@ -97,7 +102,7 @@ foreach port [$block_db getBTerms] {
   } elseif {[regexp {^link_(valid|start)\[(\d+)\]$} $name -> field station]} {
     set owner station_$station
   } elseif {[string match vis_* $name]} {
-    set owner east_band
+    set owner north_band
   } elseif {[string match ring_* $name]} {
     set owner north_band
   } elseif {[string match mbist_* $name]} {
