@@ -213,9 +213,13 @@ if {$eco_round == 2} {
     }
     set name eco_limit_buffer_$index
     incr index
+    # The buffer goes to the driving pin, which for a macro lies far from the
+    # instance's origin: placed at the origin, the buffer on an SRAM's dout0[5]
+    # in the first build of the release 1.2 outline left 91.9 fF of wire on
+    # the macro pin, against its 27.6 fF limit.
     set buffer [odb::dbInst_create $block_db [[ord::get_db] findMaster $limit_buffer] $name]
-    lassign [[$driver getInst] getLocation] x y
-    $buffer setLocation $x $y
+    set pin_box [$driver getBBox]
+    $buffer setLocation [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
     $buffer setPlacementStatus PLACED
     set driver_net [odb::dbNet_create $block_db ${name}_in]
     $driver disconnect
