@@ -7,9 +7,11 @@ its fix and the test or run that covers it. R1 to R11 were found before any desi
 work. S1 to S4 were found later, by working cases through the fixed plan. Every fix
 is written into the plan and the interface document. C1 to C10 are the closure
 classes of the routed top at adb8017 and what its records showed, and C11 to
-C17 what later builds showed, each with the run that closes it or the row in
+C18 what later builds showed, each with the run that closes it or the row in
 ``signoff/pending`` that keeps it open. V1 is a gap in the bench that a mutant
-draw showed. A serious fault gives wrong
+draw showed. F1 to F5 were found by a review of the release 1.2 outline, which
+worked cases through the specification and the plan's floorplan, clocking and
+power sections alone. A serious fault gives wrong
 visibilities, a lost or corrupted register access, or a design that cannot meet a
 target. A minor one is a gap in the plan with an obvious fix.
 
@@ -415,6 +417,20 @@ has not been made yet is marked "not run yet".
      - ``runs/eco_round2.rst``: ``make check-clocks`` 0.625 ns at ss with the
        ``vis_*`` flops at 4.071 to 4.092 ns, the same in the build of 537e51a
        (``runs/release_build.rst``). Closed.
+   * - C18
+     - Release 1.1 started detailed routing with 1 overflowed gcell in the read
+       channel of SRAM rows 0-1. Its global route there had 0 of 304 tracks
+       free near the east column, where the band rule had gathered 152 flops
+       named after the aligner inputs that they drive (the register bank's
+       station delays and the fill counters), and where every channel's clock
+       buffers stood at the middle of the east column.
+     - serious
+     - The bands are assigned by connectivity, and the channel clock buffers
+       stand in the column gap (6e261e2).
+     - ``runs/core_outline.rst``: no delay register or fill counter lies in the
+       block's northeast, and the read channel of rows 0-1 holds 538 cells
+       instead of 1,116. The overflow that remains on the new outline lies in
+       the east band (F1, ``core_global_route_overflow``).
    * - V1
      - The core ``--seed 3`` mutant draw left ``'~|high[BASE +: position]'`` stuck
        at 0 over bits 17 to 19 of the borrow into bit 20 in
@@ -433,3 +449,58 @@ has not been made yet is marked "not run yet".
        ``--seed 3`` draw at 6391436 (``runs/accumulator_extremes.rst``). A turn
        back across 2\ :sup:`18` of the half is not made in every cell, and
        mutants that need one stay open (``accumulator_adder_upper_bits``).
+   * - F1
+     - The east band is 130.64 um wide and its busiest cut carried 248 nets on
+       the trial outline, 87% of the 284 tracks that the plan counts. The plan's
+       supply does not take out the top's met4 straps, about 8 tracks across
+       the band, and the trial at 125 um overflowed, so 130 um is the first
+       width that routed rather than one with the plan's 10% margin. The review
+       proposed 140 um.
+     - serious
+     - None in the outline. 140 um would leave the die 3,204 um\ :sup:`2` under
+       its goal. The global router counts the straps as blockages, so the
+       release build's own global route and detailed route judge the band, and
+       ``scripts/channel_demand.py`` reads its busiest cut on that route.
+     - ``runs/core_outline.rst``: on the release build's global route the
+       east band's busiest cut carried 273 nets, 96% of its supply, and
+       detailed routing started with 4 overflowed gcells there
+       (``core_global_route_overflow``, open). A 140 um band took the count to
+       1, but its clock came 0.5 ns later on global routes and it was stopped.
+   * - F2
+     - At their 55 um settings the read channels (135 nets) and the write
+       channel (133) would use 92.7% and 91.4% of their supply, over the plan's
+       90%. They meet it only at the drawn 58.10 and 57.42 um.
+     - minor
+     - The plan states the rule at the drawn widths. The floorplan only rounds
+       a channel up, never down, and the floorplan check holds every pinned face
+       to at least its setting.
+     - ``scripts/check_floorplan.py`` (``sram_keep_outs``) in CI, and the
+       drawn widths in the plan's outline table.
+   * - F3
+     - The ``vis_*`` clock branch runs about 4.38 mm from the clock pin to the
+       ``vis_*`` pins on the new outline, about 4.29 ns at the plan's 0.98 ns per
+       mm, over the plan's 4.2 ns cap at those flops.
+     - minor
+     - The ``vis_*`` output registers join the north band, under their pins,
+       instead of the east band, where they stood up to 480 um from the pins
+       and their branch ran up over the stack and back down (e3392b8).
+     - ``make check-clocks`` on the build of d442f40: the ``vis_*`` flops at
+       3.774 to 3.854 ns at ss (``runs/release_build_12.rst``). Closed.
+   * - F4
+     - A strip pitch of 334.56 + 30 um is not a whole number of 0.68 um met3
+       tracks, so a strip channel rounded up would be 30.60 um, over the
+       specification's 30 um.
+     - minor
+     - None needed: the floorplan rounds the strip pitch down to whole rows, so
+       the channels are drawn at 29.92 um.
+     - ``scripts/check_floorplan.py`` (``strip_stack``: channels 29.92 um,
+       allowed 27.28 to 30).
+   * - F5
+     - The plan still gave the stack as 4 x 340 + 3 x 30 = 1,450 um, strip
+       columns of about 80 um and rows of about 170 um, 60 um on every pinned
+       face in its drawing, 209 um for the north band, and 11 um for the west
+       channel at full use.
+     - minor
+     - Corrected in the plan: 1,428.0 um, 76.2 and 161.8 um, a channel sized on
+       each face, 206.7 um for both bands, and 13 um at 90%.
+     - The plan (Floorplan).

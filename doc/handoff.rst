@@ -38,8 +38,9 @@ commit fails the level's sign-off. ``make handoff-strip`` and ``make handoff-cor
 must therefore run before each level's sign-off run.
 
 Every view is written by ``flow/lib/views.tcl``, each corner and each mode in an
-openroad session of its own. The committed views and the sizes below come from the build of 537e51a,
-release 1.1 (``runs/release_build.rst``); sizes are in decimal kB and MB. On an earlier build (adb8017), ``make handoff
+openroad session of its own. The committed core views and the core sizes below come from the build
+of d442f40, release 1.2 (``runs/release_build_12.rst``), and the strip's from the build of 537e51a,
+release 1.1, which release 1.2 keeps; sizes are in decimal kB and MB. On an earlier build (adb8017), ``make handoff
 THREADS=4`` took 2 min 21 s with every view written afresh, and about 5 s when
 they were up to date.
 
@@ -81,39 +82,39 @@ Deliverables
      - Top cell
    * - Abstract
      - ``views/correlator_core/correlator_core.lef``
-     - 47.9 kB
-     - macro ``correlator_core``, 2,764.60 x 1,928.48 um
+     - 47.5 kB
+     - macro ``correlator_core``, 2,645.00 x 1,863.20 um (release 1.2)
    * - Liberty, ss, tt, ff
      - ``views/correlator_core/correlator_core__<corner>.lib``
-     - 176.6 kB each
+     - 176.5 to 176.6 kB
      - cell ``correlator_core``
    * - Constraints, ``func``
      - ``views/correlator_core/correlator_core__func.sdc``
-     - 472.1 kB
+     - 472.6 kB
      - design ``correlator_core``
    * - Constraints, ``shift``
      - ``views/correlator_core/correlator_core__shift.sdc``
-     - 289.0 kB
+     - 289.5 kB
      - design ``correlator_core``
    * - Constraints, ``mbist``
      - ``views/correlator_core/correlator_core__mbist.sdc``
-     - 472.1 kB
+     - 472.6 kB
      - design ``correlator_core``
    * - Netlist
      - ``build/correlator_core/6_final.v``
-     - 12.8 MB
+     - 10.3 MB
      - module ``correlator_core``
    * - Netlist with supplies
      - ``build/correlator_core/6_final_supplies.v``
-     - 26.5 MB
+     - 21.1 MB
      - module ``correlator_core``
    * - SPEF, ss, tt, ff
      - ``build/correlator_core/6_final_<corner>.spef``
-     - 22.3, 22.1 and 21.9 MB
+     - 21.1, 20.9 and 20.7 MB
      - design ``correlator_core``
    * - GDS
      - ``build/correlator_core/6_final.gds``
-     - 77.4 MB
+     - 71.7 MB
      - cell ``correlator_core``
 
 The corners are ``ss_100C_1v60``, ``tt_025C_1v80`` and ``ff_n40C_1v95``. The

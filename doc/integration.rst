@@ -3,11 +3,57 @@ Integration notes
 =================
 
 ``correlator_core`` is delivered as a hardened block, and the correlator ASIC places
-four of them, one per 80 MHz sub-band. Each core is about 2.8 x 1.9 mm with its pins
-on all four edges (links west, visibilities north, register ring east, clock, reset
-and test south). These notes list what each core needs from the chip. Port behaviour
+four of them, one per 80 MHz sub-band. Each core is 2,645.00 x 1,863.20 um
+(release 1.2, 4.93 mm\ :sup:`2`) with its pins on all four edges (links west,
+visibilities north, register ring east, clock, reset and test south). These notes
+list what each core needs from the chip. Port behaviour
 is specified in the interface document and the figures are derived in the plan.
 Figures are plan figures unless they name a run record in ``runs/``.
+
+Outline and pins
+================
+
+The abstract ``views/correlator_core/correlator_core.lef`` of release 1.2 is
+2,645.00 x 1,863.20 um, with the origin at the southwest corner. Release 1.1's
+outline of 2,764.60 x 1,928.48 um is superseded. Pin centres, read from that
+abstract:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 40 10 38
+
+   * - Edge
+     - Pins
+     - Layer
+     - Position (um)
+   * - west
+     - ``link_*`` of stations 0 and 1 (station 0 above), ten pins each
+     - met3
+     - y 1,820.02 to 1,847.22
+   * - west
+     - ``link_*`` of stations 2 to 5, in station order from the north
+     - met3
+     - y 904.74 to 962.54
+   * - west
+     - ``link_*`` of stations 6 and 7
+     - met3
+     - y 18.02 to 45.22
+   * - north
+     - ``vis_data``, ``vis_baseline``, ``vis_last``, ``vis_valid``, ``vis_ready``
+     - met2
+     - x 2,536.21 to 2,604.29
+   * - east
+     - ``ring_clk``, ``ring_rst_n``, ``ring_in_*``, ``ring_out_*``
+     - met3
+     - y 1,736.38 to 1,761.54
+   * - south
+     - ``core_clk``, ``core_rst_n``
+     - met2
+     - x 26.45 and 27.37
+   * - south
+     - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``, ``mbist_*``
+     - met2
+     - x 1,105.15 to 1,145.63
 
 Clocks
 ======

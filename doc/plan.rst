@@ -245,8 +245,8 @@ utilization and an aspect ratio of 4:1, so its height is sqrt(area / 0.5 / 4). A
 W = 28 the area is estimated at about 230,000 um\ :sup:`2`, which gives about
 1,360 x 340 um. The floorplan script draws the outline from the synthesized area,
 and the outline is fixed at RTL freeze (see RTL freeze below): a die of
-1,304.56 x 334.56 um and a core of 1,295.36 x 323.68 um. Each of the 17 columns is then about 80 um
-wide and each row about 170 um tall.
+1,304.56 x 334.56 um and a core of 1,295.36 x 323.68 um. Each of the 17 columns is then 76.2 um
+wide and each row 161.8 um tall.
 
 The strip routes on met1 to met4. Its pins follow the data flow.
 
@@ -269,7 +269,8 @@ The strip routes on met1 to met4. Its pins follow the data flow.
 
 Each column's north pin lies at the same x as its south pin, so one strip's outputs
 sit exactly over the next strip's inputs. All four strips are placed R0 and stacked
-north to south with 30 um channels. The stack is 4 x 340 + 3 x 30 = 1,450 um tall.
+north to south. The strip pitch is rounded down to whole rows, so the channels are
+29.92 um and the stack is 4 x 334.56 + 3 x 29.92 = 1,428.0 um tall.
 Each boundary between strips is crossed by 120 stream bits (80 going south on D, 40
 going north on U), beside nothing else, since the dump chains leave at the east edge.
 
@@ -280,61 +281,184 @@ The macro is 479.78 x 397.5 um. Port 0 has ``din0``, ``dout0``, ``wmask0``,
 ``clk0`` and ``addr0[0]`` on the bottom face and the rest of its address and
 controls on the left. Port 1 has ``dout1``, ``clk1`` and ``addr1[0]`` on the top
 face, ``addr1[3:1]`` and ``csb1`` on the right and ``addr1[7:4]`` on the bottom, so
-every face carries pins. We keep a 60 um channel on every pinned face and never put
-such a face against the core edge.
+every face carries pins: 74 on the port-0 face, 34 on the port-1 face, 9 on the
+left and 4 on the right. Each pinned face keeps a channel to its neighbour or to
+the core edge, sized below, and no such face is put against the core edge.
 
 The eight macros stand in two columns of four. Counting rows from the north, rows 0
 and 2 are mirrored (MX) and rows 1 and 3 are R0. Rows 0 and 1 then face their read
 faces into one common channel, rows 2 and 3 likewise, rows 1 and 2 share the write
 channel between them, and the outer rows turn their 74-pin port-0 face outward.
 
-- The block is 2 x 479.78 + 3 x 60 = 1,139.56 um wide, about 1,140 um, with
-  channels west of, between and east of the columns.
-- It is 4 x 397.5 + 5 x 60 = 1,890 um tall, with channels at the north end, two read
-  channels, the write channel and a channel at the south end.
-
 Station s uses the macro in row s / 2, counted from the north, and in the west
 column for even s and the east column for odd s. Its aligner (packing, ``dout1`` capture, unpacking,
 MBIST muxes and compare) is placed in the channels beside its own macro, so the
-952 macro signal pins never cross the block. About 20 wires per station (link in,
-aligned out and fill) and the common MBIST control leave the block, well within its
-channels.
+968 macro signal pins never cross the block. Each aligner exchanges 37 wires
+with the rest of the top: 11 out (aligned data, valid, start and fill), 2 run
+controls, the 9-bit delay from the register bank and 15 MBIST wires.
 
 Top
 ---
 
-The top routes signals on met1 to met4 and carries power on met5.
+The top routes signals on met1 to met4 and carries power on met5. The SRAM
+block sets the height, the strip stack and its two bands the width. The strip
+stack of 1,428.0 um is centred on the height, 206.7 um from each core edge,, and the north band (north bus and
+D skew registers) and the south band (south bus and U skew registers) share the
+rest. The north band runs on over the east band to the east edge, and its east
+end holds the ring node, the bridge and the register bank beside the ring pins,
+and the ``vis_*`` output registers under their pins.
+The register bank's wires to the framer and the aligners then cross the stack in
+the north band rather than in a channel between strips. ``core_clk`` and
+``core_rst_n`` enter on the south edge inside the SRAM block's west channel,
+with the nearest macro a south edge channel above them.
 
-- The SRAM block, 1,140 um with its west channel, the west band of 180 um
-  (framer, feed stage, row skew registers, MBIST controller and the clock spine),
-  about 1,360 um of strips and the east band of 120 um (collector) make about
-  2,800 um.
-- The SRAM block sets the height, about 1,890 um, since the floorplan script snaps
-  each macro row to the routing grid. The strip stack of 1,450 um is centred on it,
-  and the north band (north bus and D skew registers) and the south band (south bus
-  and U skew registers) share the rest. The north band runs on over the east band
-  to the east edge, and its east end holds the ring node, the bridge and the
-  register bank beside the ring pins. The register bank's wires to the framer and
-  the aligners then cross the stack in the north band rather than in a channel
-  between strips.
-- ``core_clk`` and ``core_rst_n`` enter on the south edge inside the SRAM block's
-  west channel, so no macro lies within 60 um of the clock pin.
-- The top's logic is a small fraction of the area of the bands and channels
-  (estimate). The die is fixed at RTL freeze from the synthesized areas, at
-  2,764.60 x 1,928.48 um, and ``runs/core_place.rst`` gives the drawn outline.
+Top outline
+-----------
+
+Release 1.1 drew every SRAM channel 60 um wide and both bands 180 um, once, and
+its die of 2,764.60 x 1,928.48 um carried about 1.9 mm\ :sup:`2` of free core
+for 193,602 um\ :sup:`2` of cells. The outline is now sized from what crosses
+each channel and band. A channel along the rows is crossed by wires on met1
+and met3, a channel or band along the columns by wires on met2 and met4. After
+the global router's reserves (``routing_layer_adjustments``: 0.55, 0.45, 0.1
+and 0.1 on met1 to met4) a horizontal channel offers 2.65 tracks per um (met1
+and met3 at 1.32 each, 18.3 per 6.9 um gcell) and a vertical one 2.17 (met2
+1.20, met4 0.98, 15.0 per gcell). We size each dimension so that its busiest
+cut uses at most 90% of that supply at its drawn width, and the cells in it stand at most at 40%
+of its rows. The demand is the number of nets whose global route crosses a
+cut, read by ``scripts/channel_demand.py`` at every gcell along the channel,
+first on the global route of release 1.1 and then on that of the new outline
+with a 130 um east band (``runs/core_outline.rst``).
+
+What crosses each one:
+
+- Outer channels (north and south edge). Two port-0 faces of 74 pins each, the
+  link pins and packing of two stations, and their MBIST muxes and ``dout0``
+  compare. Along the channel run the west station's 37 wires and the MBIST
+  control to the west band. The worst cut carried 89 nets in release 1.1 and
+  68 on the new outline: 68 / (0.9 x 2.65) = 29 um of routing, and
+  8,000 um\ :sup:`2` of cells over the 960 um of two faces need 21 um of rows
+  at 40% plus the 5 um halo. We keep 35 um, which leaves room for the 148 pin
+  drops of the two faces.
+- Read channels (rows 0-1 and 2-3). Four port-1 faces (136 pins), the 128
+  ``dout1`` capture flops, their clock gates and leaf buffers, the unpacking
+  and four stations' 37 wires each. The worst cuts carried 157 and 131 nets in
+  release 1.1, and 144 and 131 on the new outline: 144 / (0.9 x 2.65) = 61 um
+  and 55 um. The setting is 55 um, and the floorplan, which only rounds a
+  channel up when it puts each macro's top edge 0.8 um above a gcell line,
+  draws 58.10 um. The read channel of rows 0-1 therefore runs at 94% of its
+  supply at its busiest cut, near the east column, over the 90% aim.
+- Write channel (rows 1-2). Four port-0 faces (296 pins), the packing of four
+  stations and their link pins, and 17,000 um\ :sup:`2` of cells, the most of
+  any channel. The worst cut carried 132 and 128 nets: 54 um, with the cells
+  at 37% of the rows. We keep 55 um (57.42 um drawn).
+- West channel, between the core edge and the west column. Nine left-face pins
+  a macro and the clock entry. The worst cut carried 26 and 19 nets, 11 um.
+  Rows narrower than the tap pitch in this channel get a tap in every other row
+  only, so the channel keeps 35 um, the narrowest in which each row holds one.
+- Column gap. Nine left-face and four right-face pins a row, the SRAM and
+  capture-gate clock buffers of every channel, and the wires from the west
+  column's stations to the framer and the MBIST controller. The worst cut
+  carried 85 and 78 nets: 78 / (0.9 x 2.17) = 40 um. We keep 45 um.
+- East face of the SRAM block. The west band starts 30 um east of the east
+  column, so the east column's right-face pins and the channel mouths keep the
+  same reach as the gap.
+- West band. The framer, the feed stage, the row skew registers, the MBIST
+  controller, the fill counters and the aligners' output registers, the clock
+  spine, and 49,000 um\ :sup:`2` of cells. Up it run the north bus (80 bits),
+  the row inputs of the strips (28 bits each), the register bank's delays
+  (72 bits) and controls, the aligned outputs of the upper stations, the MBIST
+  control and the scan chains. The worst cut carried 290 nets in release 1.1
+  and 253 on the new outline: 253 / (0.9 x 2.17) = 130 um. We keep 150 um
+  between the SRAM block and the stack.
+- East band. The collector and the dump chains: 4 x 2 x 56 = 448 dump bits and
+  8 ``dump_shift`` wires, converging on the collector from all four strips.
+  The worst cut carried 262 nets in release 1.1 and 273 on the new outline,
+  96% of the supply of its 130.64 um. By the 90% aim it needs
+  273 / (0.9 x 2.17) = 140 um, and a 125 um band overflowed in its first global
+  route. We keep 130 um: a trial at 140 um (die 4,946,936 um\ :sup:`2`, 3,064
+  um\ :sup:`2` under the goal) started detailed routing with 1 overflowed
+  gcell instead of 4, but its clock tree came 0.5 ns later on global routes,
+  with the ``vis_*`` flops at 4.66 ns, and it was stopped
+  (``runs/core_outline.rst``). The east band is therefore the one dimension
+  that runs over the aim, and the overflow that detailed routing starts with
+  lies in it. The ``vis_*`` output registers stand in the north band's east
+  end, under their pins.
+- North band. The north bus and the D skew registers, the ring node, the
+  bridge, the register bank with the station delays, and the ``vis_*`` output
+  registers: 323 nets at the worst cut, 59% of its supply, and
+  48,300 um\ :sup:`2` of cells at 17%. It is what the SRAM block's height
+  leaves above the stack, 206.7 um, and is not sized on its own.
+- South band. The south bus and the U skew registers, 53 nets at the worst cut
+  and 5,800 um\ :sup:`2` of cells. Like the north band it is what the SRAM
+  block's height leaves below the stack. The height is set by the eight macros
+  in four rows (1,590 um of macro) and the five channels, and a shorter band
+  would need a shorter SRAM column. Other arrangements of the eight macros were
+  worked through: three columns are about 525 um wider for about 250 um less
+  height, since the stack and its bands then set the height (about 3,180 x
+  1,610 um), and four columns or macros beside the stack add more than they
+  save, so the 2 x 4 block stays.
+- Channels between strips stay at 29.92 um, under the specification's 30 um.
+
+The outline follows from these dimensions:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Dimension
+     - Release 1.1 (um)
+     - Setting (um)
+     - Drawn (um)
+   * - North and south edge channels
+     - 60.67, 61.35
+     - 35
+     - 36.87 (north), 40.95 (south)
+   * - Read channels
+     - 64.90
+     - 55
+     - 58.10
+   * - Write channel
+     - 64.90
+     - 55
+     - 57.42
+   * - West channel
+     - 60.72
+     - 35
+     - 35.88
+   * - Column gap
+     - 60.26
+     - 45
+     - 45.54
+   * - West band, SRAM block to stack
+     - 180.78
+     - 150
+     - 150.42
+   * - East band, stack to core edge
+     - 180.32
+     - 130
+     - 130.64
+   * - Die
+     - 2,764.60 x 1,928.48
+     -
+     - 2,645.00 x 1,863.20
+
+The die is 4,928,164 um\ :sup:`2`, 7.6% less than release 1.1's 5,331,476 um\
+:sup:`2` and 21,836 um\ :sup:`2` under the goal of 4,950,000 um\ :sup:`2`, and
+the core keeps 1.40 mm\ :sup:`2` of rows for the top's cells.
 
 .. code-block:: text
 
     north:  vis_* pins over the collector
     +-------------------------------------------------------------------+
     | SRAM 2x4 block,    | framer,   | north bus + D skew registers  ring|
-    | 60 um on every     | feed,     |                 node, bridge, regs|
-    | pinned face, each  | row skew  +------------------------------+    |
-    | station's aligner  | registers,| u_strip0  rows 0-1           | col|
-    | and MBIST compare  | MBIST     |--------- 30 um --------------| lec|
-    | in the channels    | controller| u_strip1  rows 2-3           | tor|
-    | beside its macro   |           | u_strip2  rows 4-5           |    |
-    |                    | west      | u_strip3  rows 6-7           |    |
+    | a channel sized on | feed,     |                 node, bridge, regs|
+    | each pinned face,  | row skew  +------------------------------+    |
+    | each station's     | registers,| u_strip0  rows 0-1           | col|
+    | aligner and MBIST  | MBIST     |--------- 30 um --------------| lec|
+    | compare in the     | controller| u_strip1  rows 2-3           | tor|
+    | channels beside    |           | u_strip2  rows 4-5           |    |
+    | its macro          | west      | u_strip3  rows 6-7           |    |
     |                    | clock     +------------------------------+    |
     |                    | spine     | south bus + U skew registers |    |
     +-------------------------------------------------------------------+
@@ -587,13 +711,13 @@ Sizes and margins
      - 4:1, 50%
      - drawn from the synthesized area
    * - SRAM block
-     - 1,140 x 1,890 um
-     - 60 um channels
+     - 1,041 x 1,841 um with its west channel
+     - a channel sized on each pinned face
      - none
    * - Die
-     - about 2,800 x 1,900 um
-     - not capped
-     - fixed at RTL freeze: 2,764.60 x 1,928.48 um
+     - 2,645.00 x 1,863.20 um (release 1.2)
+     - at most 4,950,000 um\ :sup:`2`
+     - 2,764.60 x 1,928.48 um at RTL freeze
    * - Channels between strips
      - 30 um
      - 30 um
@@ -735,5 +859,5 @@ commit. The outlines that join the limits at freeze are:
      - 1,304.56 x 334.56
      - 1,295.36 x 323.68
    * - ``correlator_core``
-     - 2,764.60 x 1,928.48
-     - 2,746.20 x 1,906.72
+     - 2,764.60 x 1,928.48 (release 1.2: 2,645.00 x 1,863.20)
+     - 2,746.20 x 1,906.72 (release 1.2: 2,626.60 x 1,841.44)

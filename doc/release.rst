@@ -2,10 +2,143 @@
 Release notes
 =============
 
+Release 1.2
+===========
+
+Release 1.2 gives area back at the top with the same RTL (frozen at 4307312),
+the same strip and the same targets. The top's outline is now sized from what
+crosses each SRAM channel and band (plan, Top outline), the two causes of
+release 1.1's overflow are fixed where they arose, and the ``vis_*`` output
+registers stand at their pins. Its figures come from "the build of
+d442f40": the strip of the build of 537e51a, whose views and layout are
+unchanged, and the top built from its floorplan at ``THREADS=6``, through its
+first ECO round with the code of e3392b8 and through its second with that of
+d442f40, which changes only the second round (``runs/release_build_12.rst``).
+
+What changed from 1.1, and why
+------------------------------
+
+- Outline. Every SRAM channel was 60 um and both bands 180 um, set once. Each
+  is now derived from the nets that cross it and the cells in it, with the
+  demand read from the global routes of release 1.1 and of the new outline by
+  ``scripts/channel_demand.py``. The edge channels are 35 um, the read and
+  write channels 55, the west channel 35, the column gap 45, the west band 150
+  and the east band 130. The die goes from 2,764.60 x 1,928.48 um to 2,645.00 x
+  1,863.20 um, 7.6% less.
+- Bands by connectivity (``flow/correlator_core/bands.tcl``). Cells wired to an
+  SRAM pin, a strip pin or a port are anchored there, and the rest vote over
+  their drivers and loads. Only the flops of five modules keep their band by
+  name. The register bank's 72 station delay registers, which flattening names
+  after the aligner input that they drive, now stand with the bank, and the
+  fill counters with the framer, not in the northeast of the SRAM block.
+- The SRAM channels' clock buffers stand in the gap between the columns,
+  found from the macros' edges, instead of at the middle of the east column.
+- The ``vis_*`` output registers join the north band, whose east end lies
+  under their pins. In the east band they stood up to 480 um from their pins,
+  and their clock branch came at 4.33 to 4.41 ns on global routes, over the
+  4.2 ns that the output budget allows.
+- The clock branches north and south of the stack take the registers beyond
+  the stack's edges, and a band without registers gets no branch.
+- The second ECO round puts the buffer for a net over a limit at the driving
+  pin. At the instance's origin, the buffer on an SRAM's ``dout0[5]`` left
+  91.9 fF on the macro pin against its 27.6 fF limit.
+- The floorplan check holds each pinned SRAM face to its own channel, and
+  ``scripts/core_utilization.py`` measures the top's standard-cell
+  utilization.
+
+Figures
+-------
+
+Release 1.1's column is the build of 537e51a, release 1.2's the build of
+d442f40. The strip is the same in both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - Release 1.2
+   * - Top die
+     - 2,764.60 x 1,928.48 um, 5,331,476 um\ :sup:`2`
+     - 2,645.00 x 1,863.20 um, 4,928,164 um\ :sup:`2` (goal at most 4,950,000)
+   * - Top core
+     - 2,746.20 x 1,906.72 um, 5,236,234 um\ :sup:`2`
+     - 2,626.60 x 1,841.44 um, 4,836,726 um\ :sup:`2`
+   * - Top rows; standard-cell utilization (``scripts/core_utilization.py``: logic and taps over the rows)
+     - 1,809,968 um\ :sup:`2`; 12.4%
+     - 1,410,460 um\ :sup:`2`; 15.3%
+   * - Top placed cells; cell area; wire
+     - 14,098; 193,602 um\ :sup:`2`; 1.408 m
+     - 13,969; 190,842 um\ :sup:`2`; 1.375 m
+   * - Overflowed gcells after the repair route, after the antenna rounds, at the start of detailed routing
+     - 8, 3, 1
+     - 0, 8, 4
+   * - Top sign-off
+     - SIGNOFF PASS, 31 checks, in a clean build; with ``--release``, 32
+     - SIGNOFF PASS, 30 checks (``lock`` not applicable in that checkout); __REL12__
+   * - Top setup at ss; hold at ff
+     - +0.458; +0.200 ns
+     - +0.952; +0.199 ns
+   * - Flat setup at ss; hold at ff (joined SPEF)
+     - +0.458; +0.080 ns
+     - +0.822; +0.080 ns
+   * - Strip setup at ss; hold at ff
+     - +1.374; +0.080 ns
+     - +1.374; +0.080 ns
+   * - Clock insertion and skew across both levels, ss; ff
+     - at most 4.631 ns, 0.625 ns; at most 1.722 ns, 0.269 ns
+     - at most 4.492 ns, 0.718 ns; at most 1.667 ns, 0.245 ns
+   * - Second round's skew trim
+     - acted: 0.805 ns before it
+     - did not act: 0.662 ns before it, under its 0.75 ns threshold
+   * - ``vis_*`` flops at ss
+     - 4.071 to 4.092 ns
+     - 3.774 to 3.854 ns
+   * - Clock pin slew at tt; port registers from their mean
+     - 149.2 ps; 0.168 ns
+     - 118.4 ps; 0.418 ns
+   * - Top power; static IR, VPWR and VGND across both levels
+     - 211.8 mW; 0.057% and 0.061%
+     - 211.6 mW; 0.064% and 0.063%
+   * - SRAM ``dout1`` read path at ss (estimate)
+     - +4.958 ns, station 6
+     - __SRAM__
+   * - Smallest strip port-budget margins
+     - ``dump_shift`` setup 4.294 against 5.0 ns, ``up_out_`` hold +0.142 ns
+     - __BUDGET__
+   * - Worst top path of release 1.1 (station 0 MBIST compare, ss)
+     - +0.458 ns, from one register driving all eight aligners' compare
+     - +2.141 ns in a flow session on the final SPEF (not a sign-off figure)
+   * - Scan
+     - 20 chains of 1,068 to 1,069 flops, flushed
+     - 20 chains of 1,068 to 1,069 flops, flushed
+   * - Mutants caught, all and control
+     - core 29 of 30 and 20 of 20, strip 30 of 30 and 20 of 20
+     - core 29 of 30 and 20 of 20, strip 30 of 30 and 20 of 20
+
+Open
+----
+
+- No clean ``make signoff`` of the release commit has run, so ``rebuilt`` and
+  ``record`` are not yet judged against the committed views and
+  ``runs/signoff.csv`` by a build of their own, and ``--release`` ran only on
+  the build of d442f40.
+- ``core_global_route_overflow``: detailed routing starts with 4 overflowed
+  gcells, in the east band beside u_strip0's dump pins. Release 1.1's two
+  causes are fixed; the east band, 130 um, runs at 96% of its tracks at its
+  busiest cut. Detailed routing ends with 0 violations.
+- The read channel of SRAM rows 0-1 runs at 94% of its tracks at its busiest
+  cut, over the plan's 90% aim.
+- Unchanged from 1.1: ``accumulator_adder_upper_bits``,
+  ``sram_output_diffusion``, ``ring_bridge_ring_reset`` and
+  ``correlator_cell_stream_resets``.
+
+
 Release 1.1
 ===========
 
-Release 1.1 of Bellinghamite-XC is the commit that brings these notes. Its
+Release 1.1 of Bellinghamite-XC is commit 6912f45, and it stays buildable from
+that commit. Its top outline is superseded by release 1.2's. Its
 build inputs are those of 537e51a, and its figures come from "the build of
 537e51a": two clean checkouts of 537e51a, each built with ``make signoff
 THREADS=6 SIGNOFF_ARGS=--record`` side by side with an empty HOME. Both gave

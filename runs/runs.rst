@@ -415,3 +415,66 @@ top. A dash means the stage did not produce that figure.
      - 0 routing violations, drc and lvs clean
      - 193,602 (standard cells)
      - ``release_build.rst``, 537e51a
+   * - Top, release 1.2 outline trial A2 (edge channels 40 um, west 20, bands 150 and 130)
+     - global route
+     - +0.49
+     - 0.00
+     - 0.00
+     - 0 after the repair route, 4 after the antenna rounds and at the start of detailed routing
+     - -
+     - -
+     - ``core_outline.rst``, 6912f45 with the trial's changes
+   * - Top, trial B (channels 35/50/50/50/35, gap 40, bands 140 and 125)
+     - first global route: GRT-0116
+     - -
+     - -
+     - -
+     - 148 units, east band and write channel
+     - -
+     - -
+     - ``core_outline.rst``, 6912f45 with the trial's changes
+   * - Top, trials A3, A3b, A4c (collector kept 30 um from the strips' east faces)
+     - global placement (GPL-0305) or first global route (30 units; stopped)
+     - -
+     - -
+     - -
+     - 30 units (A3b)
+     - -
+     - -
+     - ``core_outline.rst``, 6912f45 with the trials' changes
+   * - Top, trial D (release outline, connectivity bands)
+     - global route; stopped in detailed routing
+     - +0.47
+     - 0.00
+     - -0.02
+     - 0 after the repair route, 14 after the antenna rounds, 12 at the start of detailed routing
+     - -
+     - -
+     - ``core_outline.rst``, 6e261e2
+   * - Top, trial C (D with the ``vis_*`` registers in the north band)
+     - global route, taken on to sign-off
+     - +0.74
+     - 0.00
+     - -0.26 (before the ECO rounds)
+     - 0 after the repair route, 8 after the antenna rounds, 4 at the start of detailed routing
+     - -
+     - -
+     - ``core_outline.rst``, e3392b8
+   * - Top, trial E (C with a 140 um east band)
+     - global route
+     - +0.35
+     - 0.00
+     - +0.01
+     - 0 after the repair route, 1 after the antenna rounds and at the start of detailed routing; ``vis_*`` clock 4.66 ns
+     - -
+     - -
+     - ``core_outline.rst``, e3392b8 with east_band_width 140
+   * - Top, the build of d442f40 (trial C to its first ECO round, then d442f40's second round): release 1.2
+     - top sign-off SIGNOFF PASS (30 checks, ``rebuilt`` on the build's own views); project checks pass; the first final database failed ``electrical`` on an SRAM pin, fixed by d442f40
+     - +0.952
+     - 0.00
+     - +0.199 (ff)
+     - 0 after the repair route, 8 after the antenna rounds, 4 at the start of detailed routing
+     - 0 routing violations, drc and lvs clean
+     - 190,842 (standard cells)
+     - ``release_build_12.rst``, d442f40

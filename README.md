@@ -10,43 +10,34 @@ chains and a 64-bit valid/ready output. The grid is built from four copies of
 one hardened partition, `correlator_strip`, under the top `correlator_core`,
 in sky130hd at 80 MHz.
 
-![Routed top level: eight SRAMs in the west, four routed strips stacked in the east](runs/correlator_core_route.png)
+![Routed top level of release 1.2: eight SRAMs in the west, four routed strips stacked in the east](runs/correlator_core_route_d442f40.png)
 
-Release 1.1 is the design laid out and signed off at both levels: both
-levels give SIGNOFF PASS inside `make signoff` from a clean checkout
-(`correlator_core` with 31 checks, `correlator_strip` with 29,
-`rebuilt` included, and both with `--release`), and the project's own checks
-across both levels pass (clock insertion and skew at ss and ff, the `vis_*`
-bound, scan flush and lengths, flat timing in every mode at ss and ff on
-parasitics joined at the strip pins, and the IR split). The figures come from
-"the build of 537e51a": two clean checkouts of 537e51a, each built with `make
-signoff THREADS=6 SIGNOFF_ARGS=--record` side by side, which gave the same
-design at every stage and the same views byte for byte
-(runs/build_repeat.rst). The core views that 537e51a
-commits came from a run of the same ECO code on the build of 2a54de0
-(runs/eco_round2.rst), and both clean builds wrote views equal to them. The
-release notes, with what changed since 1.0 and what is still open, are
+Release 1.2 gives area back at the top with the same RTL and the same strip.
+The top's outline is sized from what crosses each SRAM channel and band
+(doc/plan.rst, Top outline), and its die goes from 2,764.60 x 1,928.48 um
+(release 1.1, now superseded) to 2,645.00 x 1,863.20 um, 4,928,164 um2
+against the goal of 4,950,000. In "the build of d442f40" (runs/release_build_12.rst)
+both levels give SIGNOFF PASS (`correlator_core` with 30 checks, `rebuilt`
+included, `correlator_strip` with 29) and the project's checks across both
+levels pass. No clean `make signoff` of the release commit has run yet, so
+`rebuilt` and `record` have not been judged against the committed files by a
+build of their own. Release 1.1 (6912f45) stays buildable from its commit; a
+clean `make signoff` of it passed at both levels. The release notes are
 doc/release.rst.
 
-Release 1.0 (f069ad1) does not pass its own `make signoff` from a clean
-checkout. A clean checkout of 6bf6398 (release 1.0 with README and
-pending-row edits only), built with `make signoff THREADS=6`, gave SIGNOFF
-PASS on the strip and SIGNOFF FAIL on the core, on `rebuilt` alone: the
-core's Liberty views differed in 16 to 28 entries (`vis_data[44]` cell_rise
-at ss 5.230 ns built against 5.116 ns committed) and its three SDC views in
-the register that the port delays reference. The cause was the ECO round's
-detailed route, which followed the environment of its session; 1.1 removes
-it (runs/build_repeat.rst). The RTL is frozen at commit 4307312 (see below).
+The placed top and its global-route congestion on the placement are
+runs/correlator_core_place_d442f40.png and
+runs/correlator_core_congestion_d442f40.png.
 
 ## Targets and results
 
 Every figure names the run that made it and the commit it ran on. Figures at
 placement use ideal clocks, and figures through an SRAM rest on its
 typical-only model, so both are estimates. "Top sign-off" is `signoff run
-signoff/correlator_core.toml --record` (signoff 1.6d) inside `make signoff` in
-the build of 537e51a, recorded in runs/signoff.csv and runs/release_build.rst;
-"strip sign-off" is the strip's run in the same build, and the project's
-checks ran there too.
+signoff/correlator_core.toml --record` (signoff 1.6d) on the build of d442f40,
+recorded in runs/signoff.csv and runs/release_build_12.rst, where the project's
+checks ran too; "strip sign-off" is the strip's run on the strip of the build
+of 537e51a, which release 1.2 keeps unchanged.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
@@ -54,27 +45,34 @@ checks ran there too.
 | Last visibility after last sample, `vis_ready` high | at most 180 cycles | 157 cycles | `signoff` bench, `test=workload,seed=1` | 931de6c, again at 537e51a |
 | MBIST run time | at most 4,000 cycles | 2,566 cycles | `signoff` bench, `test=mbist,seed=5` | 931de6c, again at 537e51a |
 | Cells at first synthesis | about 85,500 | 86,101 at `ACC_WIDTH` 28 | runs/cells.rst | 931de6c |
-| Strip sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, setup +1.374 ns, hold +0.080 ns at ff, 23.1 mW; also with `--release` | strip sign-off | 537e51a |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks, `rebuilt` included; also with `--release` | top sign-off | 537e51a |
-| Top setup and hold, every mode, ss/tt/ff | met | setup +0.458 ns (ss), hold +0.200 ns (ff) | top sign-off | 537e51a |
-| Top DRC, LVS, antennas, routing | clean | clean, strips and SRAMs as black boxes | top sign-off | 537e51a |
-| Top slew and capacitance | Liberty and SDC limits | none over, every mode and corner that the check reads | top sign-off | 537e51a |
-| Registers on port paths | within 0.5 ns of the mean | 0.168 ns at ss | top sign-off | 537e51a |
-| Clock pin slew at tt | at most 150 ps | 149.2 ps, none over | top sign-off | 537e51a |
-| Clock insertion delay across both levels | at most 6.0 ns | 4.631 ns at ss, 1.722 ns at ff | `make check-clocks` | 537e51a |
-| Clock skew across both levels | at most 0.8 ns | 0.625 ns at ss, 0.269 ns at ff | `make check-clocks` | 537e51a |
-| `vis_*` output flop insertion at ss | at most 4.2 ns | 4.071 to 4.092 ns | `make check-clocks` | 537e51a |
-| Flat timing across both levels | met, stream paths by name | met in func, shift and mbist at ss and ff on the joined SPEF (setup +0.458 ns at ss, hold +0.080 ns at ff, inside a strip); stream paths by name in the record | `make flat-timing`, runs/reports_537e51a/flat_timing_record.rst | 537e51a |
-| Scan chains | 20, lengths within 10%, flushed | 20 chains of 1,068 to 1,069 flops (0.09%), each flushed on the final netlists | `make check-scan` | 537e51a |
-| Static IR drop | within 3% per rail | 0.057% (VPWR) and 0.061% (VGND) across both levels, each with ideal supplies at its pins | top and strip sign-off, `make check-ir` | 537e51a |
-| Top power | (figure) | 211.8 mW at tt on `test=workload,seed=1`, the strips at 23.1 mW each | top sign-off | 537e51a |
-| Mutants caught, all and control | bars of the sign-off | core 29 of 30 and 20 of 20, strip 30 of 30 and 20 of 20 | `signoff` mutants on each level | 537e51a |
-| Line and branch coverage | 90% | core 98.6% and 97.9%, strip 100% and 100% | `signoff` coverage on each level, in CI | 537e51a |
-| Channels between strips | at most 30 um | 29.92 um | runs/core_place.rst | e6c2906 |
-| SRAM keep-out on pinned faces | 60 um | at least 60.26 um | runs/core_place.rst | e6c2906 |
+| Strip sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, setup +1.374 ns, hold +0.080 ns at ff, 23.1 mW; __STRIPREL__ | strip sign-off | 537e51a, again at e3392b8 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks, `rebuilt` included (the build's own views); __COREREL__ | top sign-off | d442f40 |
+| Top die area | at most 4,950,000 um2 (goal) | 2,645.00 x 1,863.20 um, 4,928,164 um2 (release 1.1: 5,331,476) | top sign-off, `goals` | d442f40 |
+| Top standard-cell utilization | (figure) | 15.3% of the row area with taps, 13.5% logic alone (release 1.1: 12.4%) | `scripts/core_utilization.py` | d442f40 |
+| Global route overflow before detailed routing | 0 | 0 after the repair route, 8 after the antenna rounds, 4 at the start of detailed routing | top global route stage | d442f40 |
+| Top setup and hold, every mode, ss/tt/ff | met | setup +0.952 ns (ss), hold +0.199 ns (ff) | top sign-off | d442f40 |
+| Top DRC, LVS, antennas, routing | clean | clean, strips and SRAMs as black boxes | top sign-off | d442f40 |
+| Top slew and capacitance | Liberty and SDC limits | none over, every mode and corner that the check reads | top sign-off | d442f40 |
+| Registers on port paths | within 0.5 ns of the mean | 0.418 ns at ss (the `vis_*` flops, early on purpose) | top sign-off | d442f40 |
+| Clock pin slew at tt | at most 150 ps | 118.4 ps, none over | top sign-off | d442f40 |
+| Clock insertion delay across both levels | at most 6.0 ns | 4.492 ns at ss, 1.667 ns at ff | `make check-clocks` | d442f40 |
+| Clock skew across both levels | at most 0.8 ns | 0.718 ns at ss, 0.245 ns at ff; the second round's trim did not act (0.662 ns before it, on the top's sinks) | `make check-clocks` | d442f40 |
+| `vis_*` output flop insertion at ss | at most 4.2 ns | 3.774 to 3.854 ns | `make check-clocks` | d442f40 |
+| Flat timing across both levels | met, stream paths by name | met in func, shift and mbist at ss and ff on the joined SPEF (setup +0.822 ns at ss, hold +0.080 ns at ff, inside a strip); stream paths by name in the record | `make flat-timing`, runs/reports_d442f40/flat_timing_record.rst | d442f40 |
+| Scan chains | 20, lengths within 10%, flushed | 20 chains of 1,068 to 1,069 flops (0.09%), each flushed on the final netlists | `make check-scan` | d442f40 |
+| Static IR drop | within 3% per rail | 0.064% (VPWR) and 0.063% (VGND) across both levels, each with ideal supplies at its pins | top and strip sign-off, `make check-ir` | d442f40 |
+| Top power | (figure) | 211.6 mW at tt on `test=workload,seed=1`, the strips at 23.1 mW each | top sign-off | d442f40 |
+| Mutants caught, all and control | bars of the sign-off | core 29 of 30 and 20 of 20, strip 30 of 30 and 20 of 20 | `signoff` mutants on each level | d442f40 (core), 537e51a (strip) |
+| Line and branch coverage | 90% | core 98.6% and 97.9%, strip 100% and 100% | `signoff` coverage on each level, in CI | d442f40 |
+| Channels between strips | at most 30 um | 29.92 um | `scripts/check_floorplan.py` | d442f40 |
+| SRAM channels on pinned faces | each at least its derived width (plan, Top outline) | every face at or above its setting (smallest margin 0.00 um, the 30 um east face) | `scripts/check_floorplan.py` | d442f40 |
 
-The closure trials that led to release 1.0 (v7 to v16), each with its
-figures, are in runs/core_closure.rst and the runs table, runs/runs.rst. The
+The trials that sized the release 1.2 outline at global route are in
+runs/core_outline.rst, which also gives the cause of release 1.1's worst top
+path (one MBIST expected-data register driving all eight aligners' compare
+across the SRAM block). The closure trials that led to release 1.0 (v7 to
+v16), each with its figures, are in runs/core_closure.rst and the runs table,
+runs/runs.rst. The
 last top before closure (adb8017, signed off at 67f3ec7 with clocks and
 electrical open) is in runs/core_signoff.rst.
 
@@ -85,7 +83,9 @@ doc/plan.rst says the same. Both levels' netlists are synthesized from it,
 and no back-end run called for an RTL change. A later change to `rtl/` needs
 a reason from a report, a review or a failing test, named in its commit. The
 outlines: strip die 1,304.56 x 334.56 um and core 1,295.36 x 323.68 um; top
-die 2,764.60 x 1,928.48 um and core 2,746.20 x 1,906.72 um.
+die 2,764.60 x 1,928.48 um and core 2,746.20 x 1,906.72 um at the freeze, and
+from release 1.2 a top die of 2,645.00 x 1,863.20 um and core of 2,626.60 x
+1,841.44 um.
 
 ## Closed and open
 
@@ -93,9 +93,16 @@ Closed: the specification (doc/plan.rst, doc/interface.rst, with the review
 table in doc/design_review.rst), the reference model and its directed cases,
 the full RTL, the self-checking bench with mutants, the constraints for the
 `func`, `shift` and `mbist` modes, both levels to GDS with SIGNOFF PASS in the
-build of 537e51a, the project's checks across both levels, the hand-off
+build of d442f40, the project's checks across both levels, the hand-off
 views, the scan and MBIST description, and releases 1.0 and 1.1
-(doc/release.rst).
+(doc/release.rst), with release 1.2's build and documents.
+
+Since 1.1 (doc/release.rst, runs/core_outline.rst, review rows F1 to F5): the
+top's outline is derived from what crosses each channel and band, the bands
+are assigned by connectivity (flow/correlator_core/bands.tcl), the SRAM
+channels' clock buffers stand in the column gap, the `vis_*` output registers
+stand at their pins in the north band, and the second ECO round puts its
+buffer at the driving pin.
 
 Closure of the top (runs/core_closure.rst, review rows C1 to C10): the SRAM
 block's clock is built by channel, registers far from their tree buffer get a
@@ -118,14 +125,15 @@ accumulator survivor (runs/accumulator_extremes.rst).
 Open, each listed in signoff/pending with its figure, the project's one list
 of open items:
 
-- Global route overflow before detailed routing: 1 overflowed gcell in the
-  channel between SRAM rows 0 and 1 (`core_global_route_overflow`).
-  Detailed routing ends with 0 violations. A study on the release build's
-  clock tree found two causes, the register bank's station delay registers
-  taken for station logic by the band rule and the SRAM channels' clock
-  buffers placed at the middle of the east SRAM column, and with both fixed
-  one global route read 0 at every step; the change moves the placement and
-  waits for a build of its own.
+- A clean `make signoff` of the release 1.2 commit, and `signoff run
+  --release` on a build of it, have not run yet.
+- Global route overflow before detailed routing: 4 overflowed gcells in the
+  east band beside u_strip0's dump pins, after the antenna rounds
+  (`core_global_route_overflow`). Detailed routing ends with 0 violations.
+  Release 1.1's two causes are fixed; what remains follows the 130 um east
+  band, whose busiest cut uses 96% of its tracks against the plan's 90% aim.
+  A 140 um band (still under the area goal) took the count to 1 but moved
+  the clock tree 0.5 ns later on global routes, which was not diagnosed.
 - The SRAM abstract's output diffusion is a lower bound taken from the
   standard cells, not measured from the macro (`sram_output_diffusion`).
 - Three kinds of mutant that no port can show: the bridge's redundant return
@@ -152,24 +160,23 @@ Known weaknesses, not in the sign-off's checks:
 - The joined SPEF keeps each level's coupling as it was extracted, so the
   coupling between a top wire and a strip wire across the strip's edge is in
   neither file.
-- `_1360_` still runs about 1.7 mm round the SRAM channel (321.3 fF), now
-  driven by a `buf_8`; the congestion that sends it there is the open
-  overflow item above.
-- The `vis_*` flops stand at 4.071 to 4.092 ns at ss after the skew trim,
-  0.108 ns under their 4.2 ns limit.
+- The read channel of SRAM rows 0-1 uses 94% of its tracks at its busiest
+  cut, over the plan's 90% aim (runs/core_outline.rst).
+- The registers on port paths stand up to 0.418 ns from their mean at ss,
+  against the 0.5 ns limit, since the `vis_*` flops are early on purpose.
 
 ## Hand-off
 
 | Item | Where | Built by |
 |---|---|---|
 | Partition abstract and timing views (ss, tt, ff) | `views/correlator_strip/` | `make handoff` |
-| Core abstract, timing views, constraints per mode | `views/correlator_core/` (equal to those of the build of 537e51a) | `make handoff` |
+| Core abstract, timing views, constraints per mode | `views/correlator_core/` (those of the build of d442f40) | `make handoff` |
 | Core netlist, SPEF per corner, GDS | `build/correlator_core/` | `make final`, checked by `make check-gds` |
 | Hand-off notes: files, sizes, top cells | doc/handoff.rst | by hand from `make handoff` |
 | Scan and MBIST description, chain table | doc/test.rst, doc/scan_chains.rst | `make scan-table` |
-| Partition budgets against the top's use | runs/reports_537e51a/port_budgets.rst, doc/integration.rst | `make port-budgets` |
-| Flat timing across both levels | runs/reports_537e51a/flat_timing_record.rst | `make flat-timing-record`, `make flat-timing` |
-| SRAM read path by station (estimate) | runs/reports_537e51a/sram_read_paths.rst | `make sram-read-paths` |
+| Partition budgets against the top's use | runs/reports_d442f40/port_budgets.rst, doc/integration.rst | `make port-budgets` |
+| Flat timing across both levels | runs/reports_d442f40/flat_timing_record.rst | `make flat-timing-record`, `make flat-timing` |
+| SRAM read path by station (estimate) | runs/reports_d442f40/sram_read_paths.rst | `make sram-read-paths` |
 | Integration notes | doc/integration.rst, doc/interface.rst | by hand |
 | Release notes | doc/release.rst | by hand |
 
@@ -202,9 +209,8 @@ levels, the strip's flow through placement with `signoff run --early`, the
 floorplan check, the endpoint check's bad inputs and the global route
 stage's overflow count on a table and on output without one, then the top's flow
 through placement with the same checks, and the floorplan check's bad-input
-cases. A clean-clone `.ci/run` of 537e51a with an empty HOME passed in 30 min 15 s
-(ALL TESTS PASSED), beside the two release builds; the commits after it
-change records and documents only.
+cases. A clean-clone `.ci/run` of __CICOMMIT__ with an empty HOME passed in __CITIME__
+(ALL TESTS PASSED).
 
 The flow is a Tcl library in `flow/lib` with setup, floorplan, clock and ECO
 files for each block in `flow/correlator_strip` and `flow/correlator_core`,
@@ -230,10 +236,10 @@ stage's result does not depend on who runs it. The flat sessions at the top
 read one SPEF a corner joined across the strip pins (`make flat-parasitics`). `make signoff`
 runs all of it from a clean checkout, both levels to GDS, their hand-off views
 and sign-off runs, and the project's checks, at a pinned thread count
-(`THREADS=6` for the build of 537e51a); with `SIGNOFF_ARGS=--record` the
-sign-off figures go to runs/signoff.csv, and without it the record check
-compares them with that file. It runs outside CI: each of the two builds of
-537e51a took 3 h 45 min and 3 h 46 min, side by side. `make handoff`
+(`THREADS=6` for the builds of 537e51a and d442f40); with
+`SIGNOFF_ARGS=--record` the sign-off figures go to runs/signoff.csv, and
+without it the record check compares them with that file. It runs outside
+CI: a clean build of release 1.1 took 1 h 55 min alone on a 15-core machine. `make handoff`
 copies the views into `views/`, where the sign-off's rebuilt check holds them.
 `make test-checks` shows each project check failing on its bad inputs.
 
