@@ -7,7 +7,7 @@ its fix and the test or run that covers it. R1 to R11 were found before any desi
 work. S1 to S4 were found later, by working cases through the fixed plan. Every fix
 is written into the plan and the interface document. C1 to C10 are the closure
 classes of the routed top at adb8017 and what its records showed, and C11 to
-C18 what later builds showed, each with the run that closes it or the row in
+C20 what later builds showed, each with the run that closes it or the row in
 ``signoff/pending`` that keeps it open. V1 is a gap in the bench that a mutant
 draw showed. F1 to F5 were found by a review of the release 1.2 outline, which
 worked cases through the specification and the plan's floorplan, clocking and
@@ -431,6 +431,28 @@ has not been made yet is marked "not run yet".
        block's northeast, and the read channel of rows 0-1 holds 538 cells
        instead of 1,116. The overflow that remains on the new outline lies in
        the east band (F1, ``core_global_route_overflow``).
+   * - C19
+     - In the release 1.2 build the strip's ``core_rst_n`` hold budget at ff
+       (0.85 ns) is exceeded at ``u_strip2`` by 0.046 ns. The connectivity
+       band rule leaves the reset synchronizer free, since it touches only
+       clock and reset nets, and the placer put it beside ``u_strip2``'s pins.
+     - minor
+     - Not fixed in release 1.2: a band rule for the reset synchronizers, or a
+       hold delay on the reset net to each strip, in the next build.
+     - ``make port-budgets`` (``runs/reports_d442f40/port_budgets.rst``);
+       open as ``strip_port_budget_core_rst_n_hold``.
+   * - C20
+     - 17 of the 256 ``dout1`` nets carry repair buffers between the macro pin
+       and its capture flop in the release 1.2 build (5 in release 1.1):
+       the global route stage's repair buffered their detoured global routes
+       in the read channels. Station 7's ``dout1[17]`` runs 210 um east and
+       back through 9 buffers, and the worst ``dout1`` path at ss fell from
+       +4.958 to +2.680 ns (estimate).
+     - minor
+     - Not fixed in release 1.2. The read channels run at 86% and 94% of
+       their tracks at the busiest cut.
+     - ``make sram-read-paths`` (``runs/reports_d442f40/sram_read_paths.rst``);
+       open, among the README's known weaknesses, since the path meets timing.
    * - V1
      - The core ``--seed 3`` mutant draw left ``'~|high[BASE +: position]'`` stuck
        at 0 over bits 17 to 19 of the borrow into bit 20 in

@@ -75,7 +75,7 @@ d442f40. The strip is the same in both.
      - 0, 8, 4
    * - Top sign-off
      - SIGNOFF PASS, 31 checks, in a clean build; with ``--release``, 32
-     - SIGNOFF PASS, 30 checks (``lock`` not applicable in that checkout); __REL12__
+     - SIGNOFF PASS, 30 checks (``lock`` not applicable in that checkout); with ``--release`` on the same build, 31
    * - Top setup at ss; hold at ff
      - +0.458; +0.200 ns
      - +0.952; +0.199 ns
@@ -102,10 +102,10 @@ d442f40. The strip is the same in both.
      - 211.6 mW; 0.064% and 0.063%
    * - SRAM ``dout1`` read path at ss (estimate)
      - +4.958 ns, station 6
-     - __SRAM__
+     - +2.680 ns, station 7; 17 of 256 ``dout1`` nets carry repair buffers
    * - Smallest strip port-budget margins
      - ``dump_shift`` setup 4.294 against 5.0 ns, ``up_out_`` hold +0.142 ns
-     - __BUDGET__
+     - ``dump_data`` setup 5.926 against 6.3 ns (+0.374); ``down_out_`` hold +0.142 ns; ``core_rst_n`` hold at ``u_strip2`` 0.046 ns over its 0.85 ns floor (open)
    * - Worst top path of release 1.1 (station 0 MBIST compare, ss)
      - +0.458 ns, from one register driving all eight aligners' compare
      - +2.141 ns in a flow session on the final SPEF (not a sign-off figure)
@@ -129,6 +129,15 @@ Open
   busiest cut. Detailed routing ends with 0 violations.
 - The read channel of SRAM rows 0-1 runs at 94% of its tracks at its busiest
   cut, over the plan's 90% aim.
+- ``strip_port_budget_core_rst_n_hold``: the strip's ``core_rst_n`` hold
+  budget at ff is exceeded at ``u_strip2`` by 0.046 ns. The connectivity rule
+  leaves the reset synchronizer free, and the placer put it beside
+  ``u_strip2``'s pins. Flat timing passes.
+- 17 of the 256 ``dout1`` nets carry repair buffers between the macro pin and
+  the capture flop (5 in release 1.1): the global route stage's repair
+  buffered their detoured global routes in the read channels. The worst
+  ``dout1`` read path at ss is +2.680 ns (estimate), 2.28 ns less than in
+  release 1.1.
 - Unchanged from 1.1: ``accumulator_adder_upper_bits``,
   ``sram_output_diffusion``, ``ring_bridge_ring_reset`` and
   ``correlator_cell_stream_resets``.

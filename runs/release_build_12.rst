@@ -62,7 +62,31 @@ it. The strip's run in the main checkout (the build of 537e51a's strip, with
 ``--record``) gave SIGNOFF PASS with 29 checks and the same figures as release
 1.1.
 
-__RELEASE_RUNS__
+``signoff run --release`` then passed on both levels: the core on this
+build (SIGNOFF PASS, 31 checks, ``record`` included, ``lock`` not applicable)
+and the strip in the main checkout (SIGNOFF PASS, 30 checks).
+
+Reports
+=======
+
+``make port-budgets sram-read-paths flat-timing-record`` on the build
+(``runs/reports_d442f40``):
+
+- Port budgets: 1 of 33 group and mode rows over. The strip's ``core_rst_n``
+  hold budget at ff (0.85 ns) is exceeded at ``u_strip2`` by 0.046 ns in
+  ``func`` and ``mbist``. The reset synchronizer ``u_core_reset`` stands at
+  (1072, 777) um beside ``u_strip2``'s west pins, since ``bands.tcl`` leaves
+  cells that touch only clock and reset nets free; release 1.1 had it in the
+  north band at (1384, 1701) um. The smallest setup margin is ``dump_data``,
+  5.926 against 6.3 ns.
+- SRAM read paths: the worst ``dout1`` setup at ss is +2.680 ns at station 7
+  (estimate), against +4.958 ns at station 6 in release 1.1. Station 7's
+  ``dout1[17]`` runs through a chain of 9 buffers that the global route
+  stage's repair put on its detoured global route in the read channel of rows
+  2-3, 210 um east and back to a capture flop 20 um from the pin. 17 of the
+  256 ``dout1`` nets carry such buffers after the global route stage (0 at the
+  clock tree stage), against 5 in release 1.1. The other stations' worst
+  ``dout1`` paths lie between +4.947 and +5.286 ns.
 
 Project checks
 ==============

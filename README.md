@@ -45,8 +45,8 @@ of 537e51a, which release 1.2 keeps unchanged.
 | Last visibility after last sample, `vis_ready` high | at most 180 cycles | 157 cycles | `signoff` bench, `test=workload,seed=1` | 931de6c, again at 537e51a |
 | MBIST run time | at most 4,000 cycles | 2,566 cycles | `signoff` bench, `test=mbist,seed=5` | 931de6c, again at 537e51a |
 | Cells at first synthesis | about 85,500 | 86,101 at `ACC_WIDTH` 28 | runs/cells.rst | 931de6c |
-| Strip sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, setup +1.374 ns, hold +0.080 ns at ff, 23.1 mW; __STRIPREL__ | strip sign-off | 537e51a, again at e3392b8 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks, `rebuilt` included (the build's own views); __COREREL__ | top sign-off | d442f40 |
+| Strip sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, setup +1.374 ns, hold +0.080 ns at ff, 23.1 mW; also with `--release` (30 checks, `record` included) | strip sign-off | 537e51a, again at e3392b8 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks, `rebuilt` included (the build's own views); also with `--release` on the same build (31 checks, `record` included) | top sign-off | d442f40 |
 | Top die area | at most 4,950,000 um2 (goal) | 2,645.00 x 1,863.20 um, 4,928,164 um2 (release 1.1: 5,331,476) | top sign-off, `goals` | d442f40 |
 | Top standard-cell utilization | (figure) | 15.3% of the row area with taps, 13.5% logic alone (release 1.1: 12.4%) | `scripts/core_utilization.py` | d442f40 |
 | Global route overflow before detailed routing | 0 | 0 after the repair route, 8 after the antenna rounds, 4 at the start of detailed routing | top global route stage | d442f40 |
@@ -127,6 +127,11 @@ of open items:
 
 - A clean `make signoff` of the release 1.2 commit, and `signoff run
   --release` on a build of it, have not run yet.
+- One strip port budget is exceeded: `core_rst_n` hold at ff at `u_strip2`,
+  +0.804 ns against its 0.85 ns floor, in `func` and `mbist`
+  (`strip_port_budget_core_rst_n_hold`). The connectivity rule leaves the
+  reset synchronizer free, and it was placed beside `u_strip2`'s pins; flat
+  timing passes. Every other group of every mode is within its budget.
 - Global route overflow before detailed routing: 4 overflowed gcells in the
   east band beside u_strip0's dump pins, after the antenna rounds
   (`core_global_route_overflow`). Detailed routing ends with 0 violations.
@@ -162,6 +167,13 @@ Known weaknesses, not in the sign-off's checks:
   neither file.
 - The read channel of SRAM rows 0-1 uses 94% of its tracks at its busiest
   cut, over the plan's 90% aim (runs/core_outline.rst).
+- 17 of the 256 `dout1` nets carry a chain of repair buffers between the
+  macro pin and its capture flop (5 in release 1.1). The global route stage's
+  repair buffered their detoured global routes in the crowded read channels,
+  and detailed placement kept the chain: station 7's `dout1[17]` runs through
+  9 buffers 210 um east and back to a flop 20 um from its pin. The worst
+  `dout1` read path at ss is +2.680 ns (estimate), against +4.958 ns in
+  release 1.1 (runs/reports_d442f40/sram_read_paths.rst).
 - The registers on port paths stand up to 0.418 ns from their mean at ss,
   against the 0.5 ns limit, since the `vis_*` flops are early on purpose.
 
