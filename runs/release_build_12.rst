@@ -69,8 +69,10 @@ and the strip in the main checkout (SIGNOFF PASS, 30 checks).
 Reports
 =======
 
-``make port-budgets sram-read-paths flat-timing-record`` on the build
-(``runs/reports_d442f40``):
+``make port-budgets sram-read-paths flat-timing-record signoff-timing-record``
+on the build (``runs/reports_d442f40``). The flat timing record ended with
+FLAT TIMING PASS (worst setup +0.822 ns at ss, ``vis_ready`` to the
+collector; worst hold +0.080 ns at ff, inside a strip).
 
 - Port budgets: 1 of 33 group and mode rows over. The strip's ``core_rst_n``
   hold budget at ff (0.85 ns) is exceeded at ``u_strip2`` by 0.046 ns in
