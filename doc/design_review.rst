@@ -7,7 +7,7 @@ its fix and the test or run that covers it. R1 to R11 were found before any desi
 work. S1 to S4 were found later, by working cases through the fixed plan. Every fix
 is written into the plan and the interface document. C1 to C10 are the closure
 classes of the routed top at adb8017 and what its records showed, and C11 to
-C22 what later builds showed, each with the run that closes it, the row in
+C23 what later builds showed, each with the run that closes it, the row in
 ``signoff/pending`` or the README's known weakness that keeps it open. V1 is a gap in the bench that a mutant
 draw showed. F1 to F5 were found by a review of the release 1.2 outline, which
 worked cases through the specification and the plan's floorplan, clocking and
@@ -488,6 +488,21 @@ has not been made yet is marked "not run yet".
        checkouts at different paths: the same netlist, DEF and views byte for
        byte (``runs/release_build_12.rst``). A clean ``make signoff`` of the
        commit that holds its views has not run.
+   * - C23
+     - The global router holds a clock net with no register or macro pin to
+       the clock layers (met3-met4) only in its first pass: the nets that its
+       congestion iterations route again lose that range. In trial E2 the
+       trunk ``clock_trunk_1_out`` took 1,180 um of met2 in the first route
+       with met4 free beside it, and a route of the same placement without
+       those iterations kept it on met4. The release build's trunk has about
+       370 um on met2.
+     - minor
+     - Not in release 1.2. Trial E3 routes such nets again after the first
+       route (``runs/core_outline_e3.patch``), which left none off their
+       layers.
+     - Trials E2 and E3 (``runs/core_outline.rst``); open, in the row
+       ``core_global_route_overflow``. The release build meets its clock
+       targets with the trunk as routed.
    * - V1
      - The core ``--seed 3`` mutant draw left ``'~|high[BASE +: position]'`` stuck
        at 0 over bits 17 to 19 of the borrow into bit 20 in

@@ -143,10 +143,16 @@ Open
   gcells, in the east band beside u_strip0's dump pins. Release 1.1's two
   causes are fixed; the east band, 130 um, runs at 96% of its tracks at its
   busiest cut. Detailed routing ends with 0 violations. A 140 um band left 1
-  gcell but made the clock 0.5 ns later on global routes; a rerun of that
-  trial found the cause: the clock trunk's run north from the south edge was
-  globally routed on met2, where the release build has it on met4, although
-  clock nets are set to met3-met4.
+  gcell but made the clock 0.5 ns later on global routes, since the clock
+  trunk's run north went onto met2: the router's congestion iterations drop
+  the clock layer range of the nets that they route again (review row C23).
+  With those nets routed again (trial E3) the clock came back to within
+  0.12 ns of the release build's on global routes, and 1 gcell stayed among
+  the ``vis_*`` registers; spreading their pins (trial E4) moved the
+  placement and the overflow into an SRAM channel. On this outline a gcell
+  or two runs over by one track wherever the placement loads most, and the
+  area goal leaves about 3,000 um\ :sup:`2` beyond the 140 um band
+  (``runs/core_outline.rst``). The best figure of these attempts is 1 gcell.
 - The read channel of SRAM rows 0-1 runs at 94% of its tracks at its busiest
   cut, over the plan's 90% aim.
 - The reset floor's delay cells (``dlygate4sd3_1``) drive the strips'

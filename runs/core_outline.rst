@@ -131,14 +131,55 @@ the last uses the connectivity rule of ``flow/correlator_core/bands.tcl``.
        0.8 mm of met2 at 0.9 ohm/um in place of met4 at 0.16 ohm/um adds
        about 0.6 kohm ahead of every hub, the one difference found between
        the two trees; its delay was not computed on its own
+   * - E3
+     - E2 with the clock nets that the first global route left off met3-met4
+       routed again, each with the other nets' routes in place
+       (``runs/core_outline_e3.patch``)
+     - Probes on E2's clock tree database first found why the trunk left its
+       layers. A route of that placement without the router's congestion
+       iterations (``-congestion_iterations 0``) kept ``clock_trunk_1_out``
+       on met4 (1,663 um, met2 only at its pins); with them, as the flow
+       routes, it had 1,180 um of met2, though met4 in the gcell columns
+       that it took held no other wire. The nets that those iterations route
+       again lose the clock range. Four clock nets with no register or macro
+       pin had 28 to 1,035 um under met3 in E3's first route; routed again,
+       none had any, and the stage went on: 40 units of overflow after that
+       route, 0 after the repair route, 5 after the antenna rounds and 4 at
+       the start of detailed routing, in one gcell in the north band at
+       (2567, 1711) among the ``vis_*`` registers (11 wires on 10 vertical
+       tracks), as in E and E2. On global routes at ss the strips came at
+       4.574 ns, ``vis_*`` at 4.318 ns and the north branch at 4.945 ns
+       (mean), against 4.869, 4.665 and 5.154 ns in E2 and 4.506, 4.194 and
+       4.779 ns in C; the spread was 0.900 ns, with channel 2's branch at
+       4.464 to 4.924 ns (0.099 ns wide in E2). Setup +0.11 ns, hold
+       -0.05 ns before the ECO rounds. Not taken further
+   * - E4
+     - E3 with the 75 ``vis_*`` pins three tracks apart (102 um) in place
+       of two (68 um) (``runs/core_outline_e4.patch``), from the floorplan
+     - The new pin places changed the global placement, and the overflow
+       moved into the write channel between SRAM rows 1 and 2 (x 193 to
+       365 um, y 904 to 960 um): 47 after the repair route, 28 at the start
+       of detailed routing, none in the north band. A clock sink came at
+       6.273 ns at ss on global routes, hold -0.91 ns. Stopped
 
 Keeping the collector away from the dump pins, by region or by blockage, packs
 it tighter and makes the east band worse, so the release outline keeps A2's
 east band. B shows that 125 um is too little for the east band, which carries
 about 270 dump and collector wires at its busiest cut, and E that 140 um
 takes its overflow to 1 gcell but moved the clock tree's timing on global
-routes by 0.5 ns. E2 found why: the clock trunk's run north was globally
-routed on met2. A trunk held to met3-met4 is the next step on that outline.
+routes by 0.5 ns. E2 found that the clock trunk's run north was globally
+routed on met2, and E3 why: the router's congestion iterations drop the
+clock layer range of the nets that they route again. With those nets routed
+again, E3 brought the strips from 4.869 to 4.574 ns and the ``vis_*``
+flops from 4.665 to 4.318 ns (C: 4.506 and 4.194 ns), and kept E's 1
+overflowed gcell among the ``vis_*`` registers. Spreading the ``vis_*`` pins (E4) moved the
+placement, and the overflow went to an SRAM channel. On this outline a
+gcell or two runs over by one track in whichever channel the placement
+loads most: the SRAM read channel of rows 0-1 uses 94% of its tracks, the
+write channel 85% and the east band 96% at 130 um, and the area goal leaves
+about 3,000 um2 beyond E's 140 um band. Release 1.2 keeps trial C's
+outline and its 4 units of overflow, which detailed routing clears (0
+violations).
 
 Demand on the new outline
 =========================

@@ -487,6 +487,24 @@ top. A dash means the stage did not produce that figure.
      - -
      - 3,475,397
      - ``core_outline.rst``, 0a2f1fb with east_band_width 140
+   * - Top, trial E3 (E2's clock tree database, with the clock nets that the first global route left off met3-met4 routed again)
+     - global route
+     - +0.11
+     - 0.00
+     - -0.05
+     - 0 after the repair route, 5 after the antenna rounds, 4 at the start of detailed routing (one gcell among the ``vis_*`` registers); strips 4.574 ns, ``vis_*`` 4.318 ns at ss; no clock net off met3-met4
+     - -
+     - 3,474,384
+     - ``core_outline.rst``, 8d84780 with ``runs/core_outline_e3.patch``
+   * - Top, trial E4 (E3 with the ``vis_*`` pins three tracks apart, from the floorplan)
+     - global route
+     - +0.30
+     - 0.00
+     - -0.91
+     - 47 after the repair route, 28 at the start of detailed routing, in the SRAM write channel of rows 1-2; one clock sink at 6.273 ns at ss
+     - -
+     - 3,475,551
+     - ``core_outline.rst``, 8d84780 with ``runs/core_outline_e4.patch``
    * - Top, the build of 0a2f1fb (the routed database of d442f40's build, then both ECO rounds with the strip reset floor): release 1.2
      - top sign-off SIGNOFF PASS (30 checks, ``rebuilt`` on the build's own views); project checks pass; every strip port budget met
      - +0.956

@@ -146,9 +146,13 @@ of open items, and the release's own:
   Release 1.1's two causes are fixed; what remains follows the 130 um east
   band, whose busiest cut uses 96% of its tracks against the plan's 90% aim.
   A 140 um band (still under the area goal) took the count to 1 but moved
-  the clock tree 0.5 ns later on global routes: a rerun (trial E2) found the
-  clock trunk's run north globally routed on met2, where the release build
-  has it on met4, though clock nets are set to met3-met4.
+  the clock tree 0.5 ns later on global routes, since the router's
+  congestion iterations drop the clock layer range of the nets that they
+  route again and the trunk went onto met2 (review row C23). With those
+  nets routed again (trial E3) the clock came back to within 0.12 ns of the
+  release build's and 1 gcell stayed, among the `vis_*` registers; spreading
+  their pins (trial E4) moved the overflow into an SRAM channel
+  (runs/core_outline.rst).
 - The SRAM abstract's output diffusion is a lower bound taken from the
   standard cells, not measured from the macro (`sram_output_diffusion`).
 - Three kinds of mutant that no port can show: the bridge's redundant return
