@@ -162,6 +162,10 @@ the last uses the connectivity rule of ``flow/correlator_core/bands.tcl``.
        of detailed routing, none in the north band. A clock sink came at
        6.273 ns at ss on global routes, hold -0.91 ns. Stopped
 
+The two trials' changes are kept as ``runs/core_outline_e3.patch`` and
+``runs/core_outline_e4.patch``, each the output of ``git diff`` in the
+trial's checkout of 8d84780; ``git apply`` on that commit remakes it.
+
 Keeping the collector away from the dump pins, by region or by blockage, packs
 it tighter and makes the east band worse, so the release outline keeps A2's
 east band. B shows that 125 um is too little for the east band, which carries
