@@ -151,7 +151,7 @@ the last uses the connectivity rule of ``flow/correlator_core/bands.tcl``.
        4.574 ns, ``vis_*`` at 4.318 ns and the north branch at 4.945 ns
        (mean), against 4.869, 4.665 and 5.154 ns in E2 and 4.506, 4.194 and
        4.779 ns in C; the spread was 0.900 ns, with channel 2's branch at
-       4.464 to 4.924 ns (0.099 ns wide in E2). Setup +0.11 ns, hold
+       4.464 to 4.924 ns (0.099 ns wide in E2, 0.442 ns in C). Setup +0.11 ns, hold
        -0.05 ns before the ECO rounds. Not taken further
    * - E4
      - E3 with the 75 ``vis_*`` pins three tracks apart (102 um) in place
