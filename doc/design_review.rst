@@ -486,8 +486,9 @@ has not been made yet is marked "not run yet".
        (1e7440c).
      - The build of 1e7440c, run twice from the same routed database in two
        checkouts at different paths: the same netlist, DEF and views byte for
-       byte (``runs/release_build_12.rst``). A clean ``make signoff`` of the
-       commit that holds its views has not run.
+       byte (``runs/release_build_12.rst``). A clean ``make signoff`` of
+       8d84780, which holds its views, passed ``rebuilt`` at both levels, and
+       its final netlist and DEF equal the build's byte for byte.
    * - C23
      - The global router holds a clock net with no register or macro pin to
        the clock layers (met3-met4) only in its first pass: the nets that its

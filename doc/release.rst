@@ -15,6 +15,13 @@ unchanged, and the top built from its floorplan at ``THREADS=6`` to detailed
 routing with the code of e3392b8 (in a clean build of 4174361), then through
 both ECO rounds, its final stage, views, sign-off and checks with that of
 1e7440c, which changes only the ECO rounds (``runs/release_build_12.rst``).
+Release 1.2 is 8d84780, the commit that holds those views. A clean checkout
+of it, with the lock beside it, ran ``make signoff THREADS=6`` without
+``--record`` and passed at both levels inside make (strip 30 checks, top 32,
+``lock``, ``rebuilt`` and ``record`` included), with the project's checks
+passing, and ``signoff run --release`` on that build passed at both levels
+(strip 30, top 32). Later commits change records, documents and the reason
+text of one ``signoff/pending`` row, no build input.
 
 What changed from 1.1, and why
 ------------------------------
@@ -83,7 +90,7 @@ Release 1.1's column is the build of 537e51a, release 1.2's the build of
      - 0, 8, 4
    * - Top sign-off
      - SIGNOFF PASS, 31 checks, in a clean build; with ``--release``, 32
-     - SIGNOFF PASS, 30 checks (``lock`` not applicable in that checkout); the clean build of 4174361 failed ``rebuilt``, which 1e7440c fixes
+     - SIGNOFF PASS, 32 checks in a clean build of 8d84780 (``lock``, ``rebuilt`` and ``record`` included); with ``--release``, 32. The clean build of 4174361 failed ``rebuilt``, which 1e7440c fixes
    * - Top setup at ss; hold at ff
      - +0.458; +0.200 ns
      - +0.956; +0.198 ns
@@ -130,15 +137,6 @@ Release 1.1's column is the build of 537e51a, release 1.2's the build of
 Open
 ----
 
-- No clean ``make signoff`` of the commit that holds the views of the build of
-  1e7440c has run. The clean build of 4174361 passed at the strip (SIGNOFF
-  PASS, 30 checks with ``lock``, ``rebuilt`` and ``record``; ``--release``
-  30) and failed ``rebuilt`` at the top, since the ECO rounds listed the
-  clock branches by memory address; ``record`` passed there. 1e7440c lists
-  them by name, and two runs of its ECO rounds in different checkouts gave
-  the same views byte for byte. ``--release`` at the top passed on the build
-  of 1e7440c (31 checks, ``record`` included, ``lock`` not applicable) and has
-  not run on a clean build.
 - ``core_global_route_overflow``: detailed routing starts with 4 overflowed
   gcells, in the east band beside u_strip0's dump pins. Release 1.1's two
   causes are fixed; the east band, 130 um, runs at 96% of its tracks at its

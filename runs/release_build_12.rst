@@ -1,11 +1,12 @@
-==============================================
-Release 1.2 builds (0a2f1fb, 4174361, 1e7440c)
-==============================================
+=======================================================
+Release 1.2 builds (0a2f1fb, 4174361, 1e7440c, 8d84780)
+=======================================================
 
 The release 1.2 figures come from "the build of 1e7440c". A clean build of
 4174361, the commit that held the views of the build of 0a2f1fb, found that
 the ECO rounds did not repeat from one checkout to another, and 1e7440c is
-the fix (below).
+the fix (below). Release 1.2 is 8d84780, which holds the views of the build
+of 1e7440c, and a clean build of it passed at both levels (below).
 
 The strip of every build here is the build of 537e51a's (release 1.1), whose
 RTL, flow, views and layout this release keeps. The top ran from its
@@ -78,8 +79,35 @@ build ran the ECO rounds, the final stage and the hand-off views from the
 clean build's routed database in two checkouts whose paths differ in length
 and depth: the final netlist, the DEF and
 every core view came out the same byte for byte, and the SPEF files differ
-only in their date line. A clean ``make signoff`` of the commit that holds
-1e7440c's views has not run.
+only in their date line.
+
+Clean build of 8d84780
+======================
+
+A clean checkout of 8d84780, with the lock beside it, ran ``make signoff
+THREADS=6`` without ``--record``. Two trials of the overflow study
+(``runs/core_outline.rst``, E3 and E4, four and six threads), their probes
+and, at the end, both levels' ``--release`` runs ran beside it. The top's
+sign-off ended 2 h 49 min after the start, and the project's checks 3 h
+19 min after it.
+
+- Strip: SIGNOFF PASS, 30 checks, ``lock``, ``rebuilt`` and ``record``
+  included.
+- Top: SIGNOFF PASS, 32 checks, ``lock``, ``rebuilt`` and ``record``
+  included; not applicable: ``frozen``, ``faults``.
+- Project checks: SCAN CHECK PASS, CLOCK CHECK PASS (ss, ff) and FLAT
+  TIMING PASS at both levels, and IR SHARE CHECK PASS (``make check-ir``:
+  VPWR 0.0642% and VGND 0.0628% across both levels). ``make signoff`` ended
+  without an error.
+- ``signoff run signoff/correlator_strip.toml --release`` and
+  ``signoff run signoff/correlator_core.toml --release`` on that build, each
+  with its own ``--out``: SIGNOFF PASS, 30 and 32 checks.
+
+The top's stages repeated the build of 1e7440c: the same overflow counts (0
+after the repair route, 8 after the antenna rounds, 4 at the start of
+detailed routing), the same clock branch figures at global route, the first
+ECO round's reset, branch and timing reports byte for byte, and the final
+netlist and DEF byte for byte; the SPEF files differ only in their date line.
 
 Strip reset floor
 =================

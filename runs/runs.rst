@@ -532,3 +532,12 @@ top. A dash means the stage did not produce that figure.
      - 0 routing violations, drc and lvs clean
      - 190,919 (standard cells)
      - ``release_build_12.rst``, 1e7440c
+   * - Top and strip, clean ``make signoff THREADS=6`` of 8d84780 with the lock: release 1.2
+     - strip SIGNOFF PASS (30 checks, ``lock``, ``rebuilt`` and ``record`` included; ``--release`` 30); top SIGNOFF PASS (32 checks, ``lock``, ``rebuilt`` and ``record`` included; ``--release`` 32); project checks pass; final netlist and DEF equal the build of 1e7440c's
+     - +0.956
+     - 0.00
+     - +0.198 (ff)
+     - 0 after the repair route, 8 after the antenna rounds, 4 at the start of detailed routing
+     - 0 routing violations, drc and lvs clean
+     - 190,919 (standard cells)
+     - ``release_build_12.rst``, 8d84780

@@ -20,16 +20,20 @@ against the goal of 4,950,000. In "the build of 1e7440c" (runs/release_build_12.
 both levels give SIGNOFF PASS (`correlator_core` with 30 checks, `rebuilt`
 included, `correlator_strip` with 29), the project's checks across both
 levels pass, and every strip port group is within its budget at the top.
-A clean `make signoff` of 4174361, which held the views of an earlier build
-(0a2f1fb), passed at the strip (30 checks with `lock`, `rebuilt` and
-`record`) but failed `rebuilt` at the top: the ECO rounds listed the clock
-branches by memory address, so their delays and routes came out in another
-order in another checkout. 1e7440c lists them by name, and its build, run
-twice in two checkouts, gave the same netlist, DEF and views byte for byte.
-No clean `make signoff` of the commit that holds 1e7440c's views has run
-yet. Release 1.1 (6912f45) stays buildable from its commit; a
-clean `make signoff` of it passed at both levels. The release notes are
-doc/release.rst.
+Release 1.2 is 8d84780, the commit that holds the views of the build of
+1e7440c. A clean checkout of 8d84780, with the lock beside it, ran `make
+signoff THREADS=6` without `--record`: SIGNOFF PASS at both levels inside
+make, `correlator_strip` with 30 checks and `correlator_core` with 32,
+`lock`, `rebuilt` and `record` included, and the project's checks passed.
+Its final netlist and DEF equal the build of 1e7440c's byte for byte.
+`signoff run --release` on that clean build passed at both levels (strip 30
+checks, top 32). The commits after 8d84780 change records, documents and
+the reason text of one signoff/pending row, no build input
+(runs/release_build_12.rst). An earlier clean build, of 4174361,
+failed `rebuilt` at the top, since the ECO rounds then listed the clock
+branches by memory address; 1e7440c lists them by name. Release 1.1
+(6912f45) stays buildable from its commit; a clean `make signoff` of it
+passed at both levels. The release notes are doc/release.rst.
 
 The placed top and its global-route congestion on the placement are
 runs/correlator_core_place_d442f40.png and
@@ -52,8 +56,8 @@ of 537e51a, which release 1.2 keeps unchanged.
 | Last visibility after last sample, `vis_ready` high | at most 180 cycles | 157 cycles | `signoff` bench, `test=workload,seed=1` | 931de6c, again at 537e51a |
 | MBIST run time | at most 4,000 cycles | 2,566 cycles | `signoff` bench, `test=mbist,seed=5` | 931de6c, again at 537e51a |
 | Cells at first synthesis | about 85,500 | 86,101 at `ACC_WIDTH` 28 | runs/cells.rst | 931de6c |
-| Strip sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, setup +1.374 ns, hold +0.080 ns at ff, 23.1 mW; also with `--release` (30 checks, `record` included) | strip sign-off | 537e51a, again at e3392b8 and in the clean build of 4174361 (30 checks with `lock`; `--release` 30) |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks, `rebuilt` included (the build's own views; `lock` not applicable in that checkout); also with `--release` on the same build (31 checks, `record` included). The clean build of 4174361 failed `rebuilt` (its own ECO route order), with `record` passing | top sign-off | 1e7440c |
+| Strip sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, setup +1.374 ns, hold +0.080 ns at ff, 23.1 mW; also with `--release` (30 checks, `record` included) | strip sign-off | 537e51a, again at e3392b8 and in the clean builds of 4174361 and 8d84780 (30 checks with `lock`; `--release` 30) |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks, `rebuilt` included (the build's own views; `lock` not applicable in that checkout); also with `--release` on the same build (31 checks, `record` included). The clean build of 8d84780: SIGNOFF PASS, 32 checks with `lock`, `rebuilt` and `record`; `--release` 32. The clean build of 4174361 failed `rebuilt` (its own ECO route order), with `record` passing | top sign-off | 1e7440c; clean build of 8d84780 |
 | Top die area | at most 4,950,000 um2 (goal) | 2,645.00 x 1,863.20 um, 4,928,164 um2 (release 1.1: 5,331,476) | top sign-off, `goals` | 1e7440c |
 | Top standard-cell utilization | (figure) | 15.3% of the row area with taps, 13.5% logic alone (release 1.1: 12.4%) | `scripts/core_utilization.py` | 1e7440c |
 | Global route overflow before detailed routing | 0 | 0 after the repair route, 8 after the antenna rounds, 4 at the start of detailed routing | top global route stage | 1e7440c |
@@ -135,11 +139,6 @@ accumulator survivor (runs/accumulator_extremes.rst).
 Open, each listed in signoff/pending with its figure, the project's one list
 of open items, and the release's own:
 
-- No clean `make signoff` of the commit that holds the build of 1e7440c's
-  views has run, and `signoff run --release` at the top has run on no clean
-  build, only on the build of 1e7440c (SIGNOFF PASS, 31 checks)
-  (runs/release_build_12.rst). The clean build of 4174361 failed
-  `rebuilt` at the top, for the reason that 1e7440c fixes.
 - Global route overflow before detailed routing: 4 overflowed gcells in the
   east band beside u_strip0's dump pins, after the antenna rounds
   (`core_global_route_overflow`). Detailed routing ends with 0 violations.
