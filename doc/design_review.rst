@@ -472,7 +472,11 @@ has not been made yet is marked "not run yet".
        real slew, and flat timing across both levels passes.
      - ``make port-budgets`` on the build of 1e7440c, environment table
        (``runs/reports_1e7440c/port_budgets.rst``: ``core_rst_n`` driven by
-       ``dlygate4sd3_1``); open, among the README's known weaknesses.
+       ``dlygate4sd3_1``); open, among the README's known weaknesses. A
+       trial ECO on the clean build of 8d84780's routed database put a
+       ``buf_2`` after the delays (``runs/eco_c21.patch``): the pins are
+       driven by ``buf_2``, every port budget is met, ``core_rst_n`` setup
+       +0.295 ns and hold +0.739 ns (``runs/release_build_12.rst``).
    * - C22
      - The ECO rounds listed the clock branch roots sorted as object handles,
        which are memory addresses, so another checkout made the first round's
@@ -503,7 +507,9 @@ has not been made yet is marked "not run yet".
        layers.
      - Trials E2 and E3 (``runs/core_outline.rst``); open, in the row
        ``core_global_route_overflow``. The release build meets its clock
-       targets with the trunk as routed.
+       targets with the trunk as routed. A probe of the strip's first global
+       route (the clean build of 8d84780's clock tree database, two
+       congestion iterations) found no such net off met3-met4 there.
    * - V1
      - The core ``--seed 3`` mutant draw left ``'~|high[BASE +: position]'`` stuck
        at 0 over bits 17 to 19 of the borrow into bit 20 in

@@ -109,6 +109,37 @@ detailed routing), the same clock branch figures at global route, the first
 ECO round's reset, branch and timing reports byte for byte, and the final
 netlist and DEF byte for byte; the SPEF files differ only in their date line.
 
+Trial of the fix for review row C21
+===================================
+
+After the clean build, its routed database (``5_route.odb`` and its
+extraction) ran both ECO rounds, the final stage, the hand-off views, the
+port budgets and the top's sign-off once more in another checkout, with a
+``buf_2`` placed after each strip's reset delay cells to drive the pin
+(``runs/eco_c21.patch``, ``git diff`` output against 31a1b36, which applies
+there). It is a trial, not the release.
+
+- The first round's reset table: after the delays and the ``buf_2``, the
+  strips' resets came at 1.411, 1.388, 1.286 and 1.487 ns after their mean
+  clocks at ff (1.382, 1.366, 1.263 and 1.465 ns in the release).
+- ``make port-budgets``: every group within its budget; ``core_rst_n`` now
+  driven by ``buf_2``, setup 6.705 ns used against 7.00 (+0.295 ns, at
+  ``u_strip3``; +0.460 ns in the release) and hold +0.739 ns over the floor
+  (at ``u_strip2``; +0.714 ns).
+- Top sign-off: setup +0.958 ns at ss, hold +0.199 ns at ff. ``rebuilt``
+  failed, since the trial's views differ from the committed ones (up to
+  11 entries a corner, in ``vis_ready`` and ``link_data[23]`` among
+  others), and ``record`` failed on ``power_mw``, which the first run did not
+  measure: the trial's folder lacked the strip's sign-off report, so
+  ``power``, ``ir``, ``drc``, ``lvs`` and ``levels`` stopped on it. With that
+  report copied from the clean build, a second run of those checks alone
+  gave: ``power`` (211.64 mW), ``ir``, ``lvs``, ``drc`` and ``levels`` PASS
+  (SIGNOFF PARTIAL, as a run of some checks is). No full sign-off run of
+  the trial passed.
+
+The fix goes into the next build, with the reset estimate read after the
+hold repair's delay on the synchronizer's net.
+
 Strip reset floor
 =================
 

@@ -541,3 +541,12 @@ top. A dash means the stage did not produce that figure.
      - 0 routing violations, drc and lvs clean
      - 190,919 (standard cells)
      - ``release_build_12.rst``, 8d84780
+   * - Top, trial of review row C21's fix (the clean build of 8d84780's routed database, then both ECO rounds with a ``buf_2`` after each strip's reset delays)
+     - top sign-off in two runs: every check but ``rebuilt`` and ``record`` passes (the trial's views differ from the committed ones, and the first run measured no power); every strip port budget met, ``core_rst_n`` driven by ``buf_2``, setup +0.295 ns, hold +0.739 ns
+     - +0.958
+     - 0.00
+     - +0.199 (ff)
+     - as the release build
+     - 0 routing violations, drc and lvs clean
+     - about 190,930 (standard cells)
+     - ``release_build_12.rst``, 31a1b36 with ``runs/eco_c21.patch``

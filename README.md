@@ -197,7 +197,8 @@ Known weaknesses, not in the sign-off's checks:
   (`dlygate4sd3_1`), about half as strong as the `buf_2` that the strip's
   constraints assume for that pin (review row C21). The top's sign-off times
   the strip view at the real slew and flat timing passes; the next build puts
-  a `buf_2` or stronger after the delays. The reset floor's own estimate
+  a `buf_2` after the delays, which a trial ECO on the clean build's routed
+  database showed with every port budget met (runs/eco_c21.patch). The reset floor's own estimate
   reads before the hold repair, which adds a delay cell on the synchronizer's
   shared net, so every strip took delays and the reset now has +0.460 to
   +0.993 ns of setup margin against +2.193 ns before (runs/release_build_12.rst).
