@@ -537,14 +537,22 @@ has not been made yet is marked "not run yet".
        218 and 193 ps of slew at tt against the 150 ps limit, so the base
        failed the sign-off's ``clocks`` check.
      - serious
-     - The metal-only change list splits the two registers off that leaf
-       onto a spare ``buf_8`` beside them (``spare_g008_buf_8_9``), fed from
-       the leaf buffer's own input, as the flow's own leaf splits are. The
-       flow's split still leaves leaf buffers whole; one that spans more than
-       300 um is the case to add.
+     - Release 1.3 fixes it in the ECO design: the metal-only change list
+       splits the two registers off that leaf onto a spare ``buf_8`` beside
+       them. The flow now splits it in the base as well: the tree step's leaf
+       split, which left leaf buffers whole, splits a leaf whose registers
+       spread over more than 300 um by 100 um squares, each square but the
+       one nearest the leaf buffer on a copy of that buffer at its
+       registers' middle (``flow/correlator_core/clock.tcl``). Three leaf
+       nets qualify (458, 377 and 370 um), and the change list no longer
+       needs the spare ``buf_8``.
      - The release 1.3 sign-off run on the ECO design (``clocks`` passes, no
        clock pin over 150 ps at tt); the base's run fails it
-       (``runs/release_build_13.rst``).
+       (``runs/release_build_13.rst``). The build with the leaf split
+       (``runs/release_build_13.rst``, section "Leaf split in the base"):
+       the base's own sign-off run passes every check, ``clocks`` included,
+       and so does the ECO design's with the clock tree frozen against the
+       base.
    * - V1
      - The core ``--seed 3`` mutant draw left ``'~|high[BASE +: position]'`` stuck
        at 0 over bits 17 to 19 of the borrow into bit 20 in

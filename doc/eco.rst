@@ -90,7 +90,10 @@ Procedure
    changed nets whose pins or wiring differ. The base-layer check compares
    every base layer of ``6_final.gds`` with ``6_base.gds`` shape for shape.
    The sign-off run's ``frozen`` check holds the base layers, pins, pin order,
-   outline and clock tree to ``6_base.odb`` on its own.
+   outline and clock tree to ``6_base.odb`` on its own. A change list that
+   moves a clock pin onto a spare buffer changes the clock tree: take
+   ``clock_tree`` out of the ``[frozen]`` keep list in
+   ``signoff/correlator_core.toml`` and give the reason there.
 4. Run ``make project-checks`` and ``make timing-reports``, and regenerate the
    spare-cell table with ``make spare-table``.
 5. Hand the chip team the new masks, ``li1`` and everything above it. Every

@@ -15,8 +15,8 @@ gds = "build/correlator_core/$layout.gds"
 
 [frozen]
 start = "build/correlator_core/6_base.odb"
-keep = ["base_layers", "pins", "pin_order", "outline"]
-reason = "the release is a metal-only ECO of the signed-off base: spare cells wired in by metal, with every cell and fill cell where the base has it and the pins and outline unchanged; the clock tree is not frozen, since the change list moves two registers of station 4 onto a spare buffer"
+keep = ["base_layers", "clock_tree", "pins", "pin_order", "outline"]
+reason = "the release is a metal-only ECO of the signed-off base: spare cells wired in by metal, with every cell and fill cell where the base has it, the clock tree's cells, places and sinks as the base has them, and the pins and outline unchanged"
 
 [[mode]]
 name = "func"

@@ -432,7 +432,17 @@ clock_tree_synthesis -root_buf ${cell_library}__clkbuf_16 -buf_list $clock_buffe
 # middles and stay whole: splitting those that spread over 200 um as well
 # (trial v14) made 75 copies and put the north branch 0.2 ns later on
 # placement estimates.
+# A leaf whose registers spread over more than leaf_split_span is split all
+# the same. In the release 1.3 base the tree builder put station 4's
+# read_address[6] and [7] registers on one leaf net with three link_data_q
+# registers 440 um west of them (458 um across its registers), and their
+# clock pins saw 218 and 193 ps of slew at tt against the 150 ps limit
+# (review row C24). Three leaf nets of that tree spread over 300 um and 11
+# over 200 um. On a leaf, the square nearest the driver stays on it however
+# far it lies, so that the leaf buffer keeps a load.
 set leaf_span 100.0
+set leaf_split_span 300.0
+set leaf_splits 0
 set leaf_index 0
 foreach net [$block_db getNets] {
   if {[$net getSigType] ne "CLOCK"} {
@@ -449,16 +459,20 @@ foreach net [$block_db getNets] {
       lappend registers $pin
     }
   }
-  if {$driver eq "" || ![string match clkbuf_* [$driver getName]] || [string match clkbuf_leaf_* [$driver getName]]
-      || [llength $registers] < 1} {
+  if {$driver eq "" || ![string match clkbuf_* [$driver getName]] || [llength $registers] < 1} {
     continue
   }
+  set leaf [string match clkbuf_leaf_* [$driver getName]]
   set xs [lmap pin $registers {lindex [pin_point $pin] 0}]
   set ys [lmap pin $registers {lindex [pin_point $pin] 1}]
+  set spread [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
   lassign [pin_point [$driver findITerm X]] driver_x driver_y
   lassign [sink_centre $registers] centre_x centre_y
-  if {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]
-      <= $leaf_span && abs($centre_x - $driver_x) + abs($centre_y - $driver_y) <= $leaf_span} {
+  if {$leaf && $spread <= $leaf_split_span} {
+    continue
+  }
+  if {!$leaf && $spread <= $leaf_span && abs($centre_x - $driver_x) + abs($centre_y - $driver_y) <= $leaf_span} {
     continue
   }
   set runs [dict create]
@@ -471,10 +485,15 @@ foreach net [$block_db getNets] {
   dict for {square run} $runs {
     lassign [sink_centre $run] run_x run_y
     set distance [expr {abs($run_x - $driver_x) + abs($run_y - $driver_y)}]
-    if {$distance <= $leaf_span && ($kept eq "" || $distance < $kept_distance)} {
+    if {($leaf || $distance <= $leaf_span) && ($kept eq "" || $distance < $kept_distance)} {
       set kept $square
       set kept_distance $distance
     }
+  }
+  if {$leaf} {
+    utl::info FLW 129 "leaf net [$net getName] spreads over [format %.0f $spread] um: split into\
+      [dict size $runs] squares"
+    incr leaf_splits
   }
   set input_net [[$driver findITerm A] getNet]
   set master [[$driver getMaster] getName]
@@ -487,7 +506,8 @@ foreach net [$block_db getNets] {
     incr leaf_index
   }
 }
-utl::info FLW 128 "$leaf_index copies of tree buffers for registers spread above the leaves"
+utl::info FLW 128 "$leaf_index copies of tree buffers for registers spread above the leaves\
+  or over more than $leaf_split_span um of a leaf ($leaf_splits leaf nets)"
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
