@@ -467,7 +467,13 @@ has not been made yet is marked "not run yet".
        and the release 1.3 build's report); open, among the README's known
        weaknesses, since every read path meets timing. The fix left is in
        the floorplan: the macros' top offset, halo and gcell grid, so that
-       the top-face pins are not in a cut gcell row.
+       the top-face pins are not in a cut gcell row. The build of 1e3e762
+       (the leaf split) has worst read paths of +3.744 ns (``dout0``,
+       station 4) and +3.916 ns (``dout1``, station 7), 13 of the 16
+       station ports within 0.3 ns of release 1.1's, and 8 ``dout0`` and 17
+       ``dout1`` nets with buffers (``runs/reports_1e3e762/sram_read_paths.rst``).
+       After three attempts the aim stays open in ``signoff/pending``
+       (``core_sram_read_paths``) with its best figure.
    * - C21
      - The delay cells that the reset floor puts in front of the strips'
        ``core_rst_n`` pins (``dlygate4sd3_1``) drive those pins, and they are
@@ -529,7 +535,12 @@ has not been made yet is marked "not run yet".
        top 2,241 um of met2 and 1,186 um of met1 in release 1.2, 1,961 and
        1,504 um in release 1.3, and runs over 14 um on met1 or met2 down from
        35 to 25. The trunk has none left; the west hub has 507 um of met1 and
-       394 um of met2. Open for the west band's vertical tracks.
+       394 um of met2. Open for the west band's vertical tracks. The build
+       of 1e3e762 ends global routing with 12 clock nets partly under met3,
+       and its trunk and branch nets have 1,360 um of met1 and 2,285 um of
+       met2 with 47 runs over 14 um. After four attempts to route the later
+       leavers back, the aim stays open in ``signoff/pending``
+       (``core_clock_layers``) with 7ba659b's figures as its best.
    * - C24
      - In the release 1.3 base the tree builder put station 4's
        ``read_address[6]`` and ``[7]`` registers on one leaf with three

@@ -41,9 +41,9 @@ Every view is written by ``flow/lib/views.tcl``, each corner and each mode in an
 openroad session of its own. The sizes below come from the build of 1e7440c, release 1.2
 (``runs/release_build_12.rst``), and the strip's from the build of 537e51a, release 1.1, which
 release 1.2 keeps; sizes are in decimal kB and MB. The committed views are now those of the
-release 1.3 candidate, the build of 7ba659b with its metal-only ECO (``runs/release_build_13.rst``):
-the strip's abstract is unchanged, and the core's views are written from the ECO design's
-``6_final.odb``. Release 1.2's views stay at 8d84780. On an earlier build (adb8017), ``make handoff
+release 1.3.1 candidate, the build of 1e3e762 with its metal-only ECO (``runs/release_build_13.rst``):
+the strip's views are release 1.3's, and the core's are written from the ECO design's
+``6_final.odb``. Release 1.3's views stay at b55faec and release 1.2's at 8d84780. On an earlier build (adb8017), ``make handoff
 THREADS=4`` took 2 min 21 s with every view written afresh, and about 5 s when
 they were up to date.
 

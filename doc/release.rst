@@ -2,6 +2,90 @@
 Release notes
 =============
 
+Release 1.3.1 (candidate)
+=========================
+
+Release 1.3.1 builds the top's base with the leaf split of review row C24,
+so that the base passes the sign-off on its own and the metal-only change
+list holds C21's fix alone. Everything else is release 1.3's: the RTL
+(frozen at 4307312), the strip, its views, the bench and the limits. Its
+figures come from "the build of 1e3e762": the top built again from its
+clock tree stage with the code of 1e3e762 at ``THREADS=6`` on the placement
+of the build of 7ba659b, and the strip of bf7b3db
+(``runs/release_build_13.rst``, section "Leaf split in the base"). 1e3e762
+holds the top's views and sign-off record from that build. No clean
+``make signoff`` of it has run to its end, and no ``--release`` run, so it
+is a candidate and release 1.3 stays current.
+
+- Leaf split. The tree step split only buffers above the leaves, and left
+  leaf buffers whole. A leaf whose registers spread over more than 300 um is
+  now split by 100 um squares as well, each square but the one nearest the
+  leaf buffer on a copy of that buffer at its registers' middle. Three leaf
+  nets qualify (458, 377 and 370 um), the 440 um leaf of C24 among them.
+- The change list drops the spare ``buf_8`` that release 1.3 used for C24,
+  and the ECO design's sign-off now freezes the clock tree against the base
+  as well (5 items).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.3
+     - Release 1.3.1 candidate
+   * - Top sign-off, base (``-D layout=6_base``)
+     - fails ``clocks`` (5 pins, 218 ps at tt)
+     - every design check passes, ``clocks`` included
+   * - Top sign-off, ECO design
+     - SIGNOFF PASS, 32 checks, ``frozen`` 4 items
+     - SIGNOFF PASS, 31 checks in the development checkout, ``frozen`` 5 items (clock tree added)
+   * - Spare cells in use at the top
+     - 2 (``buf_2``, ``buf_8``)
+     - 1 (``buf_2``)
+   * - Top setup at ss; hold at ff
+     - +0.864; +0.181 ns
+     - +0.950; +0.200 ns
+   * - Flat setup at ss; hold at ff (joined SPEF)
+     - +0.730; +0.077 ns
+     - +0.844; +0.077 ns
+   * - Static IR, VPWR and VGND across both levels
+     - 0.064% and 0.062%
+     - 0.064% and 0.062%
+   * - Clock insertion and skew across both levels, ss; ff
+     - at most 4.719 ns, 0.753 ns; at most 1.706 ns, 0.260 ns
+     - at most 4.478 ns, 0.565 ns; at most 1.661 ns, 0.193 ns
+   * - ``vis_*`` flops at ss (limit 4.2 ns)
+     - 4.128 to 4.142 ns
+     - 3.913 to 3.930 ns
+   * - Clock pin slew at tt
+     - 113.9 ps
+     - 110.7 ps
+   * - Top placed cells; utilization; wire
+     - 14,288; 15.4%; 1.382 m
+     - 14,287; 15.5%; 1.370 m
+   * - Overflow after the repair route, after the antenna rounds, at the start of detailed routing
+     - 0, 7, 2
+     - 0, 2, 2
+   * - Clock trunk and branch nets on met1; met2; runs over 14 um
+     - 1,504 um; 1,961 um; 25
+     - 1,360 um; 2,285 um; 47
+   * - SRAM read nets with buffers, ``dout0``; ``dout1`` (buffers, longest chain)
+     - 6 (27, 8); 16 (25, 5)
+     - 8 (21, 6); 17 (42, 14)
+   * - Worst SRAM read path at ss (estimate), ``dout0``; ``dout1``
+     - +3.508 ns, station 4; +3.803 ns, station 7
+     - +3.744 ns, station 4; +3.916 ns, station 7
+   * - Smallest strip port-budget margins
+     - ``up_in_`` setup +0.724 ns; ``core_rst_n`` hold +0.097 ns, setup +0.740 ns
+     - ``core_rst_n`` setup +0.709 ns, hold +0.106 ns; ``up_in_`` setup +0.735 ns
+   * - Top power
+     - 210.7 mW
+     - 210.7 mW
+
+Open in 1.3.1: the clean build and ``--release``; review rows C20
+and C23 and the overflow row stand in ``signoff/pending``
+(``core_sram_read_paths``, ``core_clock_layers``,
+``core_global_route_overflow``) with their attempts and best figures.
+
 Release 1.3
 ===========
 
@@ -12,9 +96,16 @@ row C21 and fixes a clock leaf that the new base's tree builder stretched
 limits are unchanged. Its figures come from "the build of 7ba659b": the strip
 built at bf7b3db, the top built with the code of 7ba659b from synthesis to
 its base, and the metal-only ECO stage with the change list of 57c56a0
-(``runs/release_build_13.rst``). A clean ``make signoff`` of the commit that
-holds these views has not run yet, so 1.3 is a release candidate and release
-1.2 (8d84780) stays the current release.
+(``runs/release_build_13.rst``). Release 1.3 is b55faec, the commit that
+holds these views. A clean checkout of it, with the lock beside it and an
+empty HOME, ran ``make signoff THREADS=6`` without ``--record`` and passed at
+both levels inside make (strip 30 checks, top 33, ``lock``, ``rebuilt``,
+``record``, ``frozen`` and ``levels`` included) in 3 h 33 min, sharing the
+machine with another build, with the project's checks passing and every
+figure below reproduced. ``signoff run --release`` on that build passed at both levels (strip 30
+checks, top 33).
+The release's ECO design signs off; its base alone fails the sign-off's
+``clocks`` check (C24), which release 1.3.1 fixes in the base.
 
 What changed from 1.2, and why
 ------------------------------
@@ -113,21 +204,19 @@ paths and clock layers come from the final databases of the clean build of
 Open
 ----
 
-- The clean build of the release commit (``make signoff`` with ``rebuilt``
-  and ``record`` judged against the committed files) and ``signoff run
-  --release`` on it have not run.
-- The base fails the sign-off's ``clocks`` check on C24's five clock pins.
-  The flow's own leaf split leaves leaf buffers whole; splitting one that
-  spans more than 300 um belongs in the base.
+- The base fails the sign-off's ``clocks`` check on C24's five clock pins;
+  the ECO design, which is the release, passes it. Release 1.3.1 splits the
+  leaf in the base.
 - C23: five clock nets end off met3-met4 after the repair's and the antenna
   rounds' routes, ``clock_west_hub_out`` with 507 um of met1 and 394 um of
   met2 along the west band. Routed back, they left 14 to 35 overflowed
-  gcells.
+  gcells. Pending row ``core_clock_layers``.
 - ``core_global_route_overflow``: detailed routing starts with 2 overflowed
   gcells, against 4 in release 1.2, and ends with 0 violations.
 - C20: the SRAM read nets still carry buffer chains, fewer than in 1.2, and
-  no station's read path is back within 0.3 ns of release 1.1's
-  (``runs/sram_read_chains.rst``).
+  5 of the 16 station read ports are not back within 0.3 ns of release
+  1.1's (``dout0`` of stations 4 and 5, ``dout1`` of stations 1, 6 and 7;
+  ``runs/sram_read_chains.rst``). Pending row ``core_sram_read_paths``.
 - The ``vis_*`` flops are at 4.128 to 4.142 ns at ss, 58 ps under their
   4.2 ns limit.
 - Unchanged from 1.2: ``accumulator_adder_upper_bits``,

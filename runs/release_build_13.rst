@@ -277,3 +277,128 @@ check on the placed strip, which counted the 48 spare flops' tied ``SCD``
 and ``SCE`` pins as stitching before the scan stage; the check now leaves
 spare flops out.
 
+
+Clean build of b55faec
+----------------------
+
+A clean clone of b55faec, the commit that holds the release 1.3 candidate's
+views and records, ran ``make signoff THREADS=6`` with the lock beside it,
+an empty HOME and without ``--record``. It shared the machine with the
+leaf-split build below for most of its run.
+
+- It exited 0 in 3 h 33 min (wall time by ``/usr/bin/time``).
+- Strip: SIGNOFF PASS, 30 checks, ``lock``, ``rebuilt`` and ``record``
+  included; setup +1.347 ns, hold +0.077 ns, 22.95 mW.
+- Top (the ECO design): SIGNOFF PASS, 33 checks, ``lock``, ``rebuilt``,
+  ``record``, ``frozen`` and ``levels`` included.
+- The project checks passed: scan (20 chains of 1,068 to 1,069 flops,
+  flushed), clocks (ss insertion at most 4.719 ns, skew 0.753 ns; ff
+  1.706 ns, 0.260 ns), flat timing (setup +0.730 ns at ss, hold +0.077 ns
+  at ff in every mode), the ECO DEF comparison, the base-layer check and the
+  IR split (VPWR 0.0642%, VGND 0.0624%).
+
+``signoff run --release`` on that build, each level with its own
+``--out``, gave SIGNOFF PASS at both levels: strip 30 checks, top 33.
+
+The top's ``1_synth.v`` and ``3_place.def`` and the strip's
+``6_final.def`` equal the development build's byte for byte (the files
+compared), and every figure above equals the candidate's.
+
+Leaf split in the base: the build of 1e3e762
+--------------------------------------------
+
+The tree step's leaf split now also splits a leaf net whose registers spread
+over more than 300 um (review row C24, ``flow/correlator_core/clock.tcl``).
+The top was built again from the clock tree stage at ``THREADS=6`` with the
+code of 1e3e762, on the same placement (``4_1_scan.odb`` of the build of
+7ba659b, whose ``3_place.def`` the clean build of b55faec reproduces) and the
+same strip. A first try at ``THREADS=8`` was stopped at the first ECO round,
+since the release builds pin 6 threads; its global route gave the same
+figures as the run at 6.
+
+.. code-block:: text
+
+    [INFO FLW-0129] leaf net clknet_leaf_21_clock_channel_2_root_out spreads over 458 um: split into 2 squares
+    [INFO FLW-0129] leaf net clknet_leaf_23_clock_west_lower_root_out spreads over 377 um: split into 3 squares
+    [INFO FLW-0129] leaf net clknet_leaf_18_clock_north_root_out spreads over 370 um: split into 3 squares
+    [INFO FLW-0128] 46 copies of tree buffers for registers spread above the leaves or over more than 300.0 um of a leaf (3 leaf nets)
+
+The tree step's balance on placement estimates equals the build of
+7ba659b's within 0.01 ns on every branch mean but ``north`` (4.532 against
+4.498 ns, latest 4.639 against 4.566 ns) and ``west_lower`` (4.093 against
+4.077 ns).
+
+- Global route: 7 clock nets off met3-met4 after the first route (the trunk
+  890 um, the west hub 649 um), all back on them after their second route;
+  0 overflowed gcells after the repair route, 2 after the antenna rounds and
+  2 after the three overflow passes, at the start of detailed routing (the
+  build of 7ba659b: 0, 7, 2). 12 clock nets end global routing partly under
+  met3 (7ba659b: 5).
+- Detailed routing and both ECO rounds ended with 0 violations.
+- The change list of 1e3e762 holds C21's reset driver alone. The stage put
+  ``reset_driver1`` on ``spare_g020_buf_2_7``, 168 um from its pins, held
+  13,602 nets as special wiring and routed 3, with 0 violations.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run on the build of 1e3e762
+     - Result
+   * - Top sign-off, base (``-D layout=6_base``, its own ``--out``)
+     - every design check passes, ``clocks`` included (24 items; clock slew
+       at most 110.7 ps at tt); ``frozen`` has no start but the layout
+       itself, ``rebuilt`` ran before the hand-off views were written, and
+       ``record`` compared the base with the candidate's record
+       (``excepted_endpoints`` 2,378 against 2,364), so the run's verdict is
+       SIGNOFF FAIL on those three; setup +0.950 ns at ss, hold +0.200 ns at
+       ff, 210.7 mW
+   * - Top sign-off, ECO design, ``--record``, after ``make handoff``
+     - SIGNOFF PASS, 31 checks (``lock`` not applicable in the development
+       checkout), ``frozen`` with 5 items (base layers, clock tree, pins, pin
+       order, outline), ``rebuilt``, ``clocks`` and ``levels`` included;
+       setup +0.950 ns, hold +0.200 ns, clock slew 110.7 ps at tt, skew
+       0.554 ns, 14,287 placed cells, 1.370 m of wire, 210.7 mW
+   * - ``make port-budgets`` (``runs/reports_1e3e762/port_budgets.rst``)
+     - 0 groups over budget; smallest margins ``core_rst_n`` setup +0.709 ns
+       (``u_strip1``) and hold +0.106 ns over its 0.85 ns floor
+       (``u_strip0``), ``up_in_`` setup +0.735 ns, ``up_out_`` hold
+       +0.159 ns; ``core_rst_n`` driven by ``buf_2``, ``buf_4`` and ``buf_6``
+   * - ``make sram-read-paths`` (``runs/reports_1e3e762/sram_read_paths.rst``)
+     - worst ``dout0`` +3.744 ns (station 4), ``dout1`` +3.916 ns (station
+       7); 13 of the 16 station ports within 0.3 ns of release 1.1's or
+       above them, ``dout0`` of stations 4 and 5 and ``dout1`` of station 7
+       not
+   * - ``make clock-layers``
+     - top trunk and branch nets 1,360 um of met1, 2,285 um of met2, 47 runs
+       over 14 um (the west hub 392 um of met1, the trunk 144 um of met2)
+   * - ``scripts/core_utilization.py``
+     - 15.5% at the top (220,808 of 1,429,096 um\ :sup:`2` of rows)
+   * - SRAM read nets with buffers (the probe of the candidate's table)
+     - ``dout0`` 8 (21 buffers, longest chain 6), ``dout1`` 17 (42, longest
+       14 at station 7); farthest capture flop 31.1 um (``dout0``) and
+       98.9 um (``dout1``) from its pin
+   * - ``make check-clocks`` (top, with the strips)
+     - PASS: ss insertion at most 4.478 ns, skew 0.565 ns; ff at most
+       1.661 ns, skew 0.193 ns; ``vis_*`` 3.913 to 3.930 ns at ss (limit
+       4.2 ns)
+   * - ``make flat-timing`` (top, with the strips)
+     - PASS: setup +0.844 ns at ss, hold +0.077 ns at ff (inside a strip),
+       in every mode
+   * - ``make check-ir``
+     - PASS: VPWR 0.0642%, VGND 0.0624% of their 3% share
+
+``make check-scan`` on the top passed: 20 chains of 1,068 to 1,069 flops,
+each flushed with 128 bits, and the 294 spare scan flops on none. Not run
+on this build: the strip's checks (the strip is unchanged) and the
+metal-only ECO stage's bad-input tests on the new base.
+
+``make check-metal-eco`` on the build of 1e3e762:
+
+.. code-block:: text
+
+    cells 190247: added 0, removed 0, moved 0
+    nets 13739 base, 13740 eco: 13736 unchanged in pins and wiring
+    FIGURE nets_rerouted 3
+    ECO DEF COMPARE PASS
+    FIGURE base_layer_shapes 37451901
+    BASE LAYERS CHECK PASS

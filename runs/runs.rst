@@ -613,3 +613,30 @@ top. A dash means the stage did not produce that figure.
      - 0 routing violations, drc and lvs clean
      - 195,750 (standard cells)
      - ``release_build_13.rst``, 57c56a0
+   * - Both levels, clean build of b55faec (``make signoff THREADS=6``, lock beside it, no ``--record``): release 1.3
+     - SIGNOFF PASS, strip 30 checks and top 33 (``lock``, ``rebuilt``, ``record``, ``frozen`` included); project checks pass; 3 h 33 min
+     - +0.864
+     - 0.00
+     - +0.181 (ff)
+     - 2 at the start of detailed routing
+     - 0 routing violations, drc and lvs clean
+     - 195,750 (standard cells)
+     - ``release_build_13.rst``, b55faec
+   * - Top, 8 threads from the clock tree stage with the leaf split (trial, stopped in the first ECO round)
+     - first ECO round
+     - -
+     - -
+     - -
+     - 2 at the start of detailed routing
+     - -
+     - -
+     - ``release_build_13.rst``, 1e3e762's code
+   * - Top, from the clock tree stage with the leaf split (C24), base and metal-only ECO with C21 alone: release 1.3.1 candidate
+     - base: every design check passes, ``clocks`` included; ECO design SIGNOFF PASS (31 checks, ``frozen`` with the clock tree, ``--record``)
+     - +0.950
+     - 0.00
+     - +0.200 (ff)
+     - 0, 2, 2 (repair route, antenna rounds, start of detailed routing)
+     - 0 routing violations, drc and lvs clean
+     - 196,184 (standard cells)
+     - ``release_build_13.rst``, 1e3e762

@@ -10,22 +10,37 @@ chains and a 64-bit valid/ready output. The grid is built from four copies of
 one hardened partition, `correlator_strip`, under the top `correlator_core`,
 in sky130hd at 80 MHz.
 
-![Routed top level of the release 1.3 candidate: eight SRAMs in the west, four routed strips stacked in the east](runs/correlator_core_route_7ba659b.png)
+![Routed top level of release 1.3: eight SRAMs in the west, four routed strips stacked in the east](runs/correlator_core_route_7ba659b.png)
 
-Release 1.3, now a candidate, gives both levels spare cells and ends the
-top's build with a metal-only ECO on its signed-off base (doc/eco.rst). In
-"the build of 7ba659b" (runs/release_build_13.rst) the strip with 336 spare
-cells gives SIGNOFF PASS (29 checks, `--record`), and the top's ECO design
-gives SIGNOFF PASS (32 checks, `frozen` against the base, `rebuilt` and
-`levels` included, `--record`); the base-layer check, the DEF comparison and
-the project's checks across both levels pass. The change list takes 2 of
-the top's 510 spare cells: a `buf_2` that drives `u_strip1`'s `core_rst_n`
+Release 1.3 (b55faec) gives both levels spare cells and ends the top's build
+with a metal-only ECO on its signed-off base (doc/eco.rst). In "the build of
+7ba659b" (runs/release_build_13.rst) the strip with 336 spare cells gives
+SIGNOFF PASS (29 checks, `--record`), and the top's ECO design gives SIGNOFF
+PASS (32 checks, `frozen` against the base, `rebuilt` and `levels`
+included, `--record`); the base-layer check, the DEF comparison and the
+project's checks across both levels pass. The change list takes 2 of the
+top's 510 spare cells: a `buf_2` that drives `u_strip1`'s `core_rst_n`
 (review row C21) and a `buf_8` that takes two registers off a 440 um clock
 leaf (review row C24), without which the base fails the sign-off's `clocks`
-check. No clean `make signoff` of the commit that holds the 1.3 views has
-run yet, so release 1.2 (8d84780) stays the current release, and the table
-below keeps its figures. The 1.3 figures are in the release notes and in the
-table after it.
+check. A clean checkout of b55faec, with the lock beside it, an empty HOME
+and without `--record`, ran `make signoff THREADS=6`: it exited 0 in 3 h
+33 min (sharing the machine with another build), with SIGNOFF PASS at both
+levels inside make (strip 30 checks, top 33, `lock`, `rebuilt`, `record`,
+`frozen` and `levels` included), the project's checks passing and every
+1.3 figure reproduced. `signoff run --release` on that build passed at both levels (strip 30
+checks, top 33).
+The 1.3 figures are in the release notes and in the second table below; the
+first table keeps release 1.2's.
+
+Release 1.3.1, a candidate at 1e3e762, splits in the flow the clock leaf
+that 1.3 fixes by ECO: the tree step now splits a leaf whose registers
+spread over more than 300 um, so the base passes the sign-off on its own,
+`clocks` included, and the change list holds C21's buffer alone. Its top
+was built again from the clock tree stage ("the build of 1e3e762",
+runs/release_build_13.rst, picture runs/correlator_core_route_1e3e762.png),
+and the ECO design gives SIGNOFF PASS (31 checks, `--record`, with the clock
+tree frozen against the base too). No clean `make signoff` of 1e3e762 has
+run to its end yet, so release 1.3 stays current.
 
 Release 1.2 gives area back at the top with the same RTL and the same strip.
 The top's outline is sized from what crosses each SRAM channel and band
@@ -99,7 +114,8 @@ of 537e51a, which release 1.2 keeps unchanged.
 | Channels between strips | at most 30 um | 29.92 um | `scripts/check_floorplan.py` | 1e7440c |
 | SRAM channels on pinned faces | each at least its derived width (plan, Top outline) | every face at or above its setting (smallest margin 0.00 um, the 30 um east face) | `scripts/check_floorplan.py` | 1e7440c |
 
-Release 1.3 candidate, the build of 7ba659b with its metal-only ECO:
+Release 1.3 (b55faec), the build of 7ba659b with its metal-only ECO,
+reproduced by the clean build of b55faec:
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -115,6 +131,21 @@ Release 1.3 candidate, the build of 7ba659b with its metal-only ECO:
 | Clock pin slew at tt | at most 150 ps | 113.9 ps | top sign-off |
 | Flat timing across both levels | met | setup +0.730 ns at ss, hold +0.077 ns at ff | `make flat-timing` |
 | Static IR drop | within 3% per rail | 0.064% (VPWR) and 0.062% (VGND) | `make check-ir` |
+| Top power | (figure) | 210.7 mW at tt | top sign-off |
+
+Release 1.3.1 candidate (1e3e762), the build of 1e3e762, where it differs
+from 1.3:
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Top sign-off | SIGNOFF PASS | ECO design: SIGNOFF PASS, 31 checks (`lock` not applicable in the development checkout), `frozen` with the clock tree; base: every design check passes, `clocks` included | top sign-off on 6_final (`--record`) and on 6_base |
+| Metal-only ECO | base layers unchanged, no cell moved | base-layer check PASS (37,451,901 shapes); DEF comparison PASS, 0 cells moved, 3 nets rerouted; 1 spare cell in use | `make check-metal-eco` |
+| Global route overflow before detailed routing | 0 | 0 after the repair route, 2 after the antenna rounds, 2 at the start of detailed routing | top global route stage |
+| Top setup and hold, every mode, ss/tt/ff | met | setup +0.950 ns (ss), hold +0.200 ns (ff) | top sign-off |
+| Clock insertion and skew across both levels | at most 6.0 ns, 0.8 ns | 4.478 ns and 0.565 ns at ss, 1.661 ns and 0.193 ns at ff | `make check-clocks` |
+| `vis_*` output flop insertion at ss | at most 4.2 ns | 3.913 to 3.930 ns | `make check-clocks` |
+| Clock pin slew at tt | at most 150 ps | 110.7 ps | top sign-off |
+| Strip port budgets at the top | every group within its budget | 0 groups over; smallest margins `core_rst_n` setup +0.709 ns, hold +0.106 ns over its floor | `make port-budgets`, runs/reports_1e3e762/port_budgets.rst |
 | Top power | (figure) | 210.7 mW at tt | top sign-off |
 
 The trials that sized the release 1.2 outline at global route are in
@@ -179,7 +210,7 @@ of open items, and the release's own:
 
 - Global route overflow before detailed routing: 4 overflowed gcells in the
   east band beside u_strip0's dump pins, after the antenna rounds
-  (`core_global_route_overflow`); 2 in the release 1.3 candidate, whose
+  (`core_global_route_overflow`); 2 in release 1.3, whose
   140 um east band the clock-layer route made usable. Detailed routing ends with 0 violations.
   Release 1.1's two causes are fixed; what remains follows the 130 um east
   band, whose busiest cut uses 96% of its tracks against the plan's 90% aim.
@@ -198,22 +229,28 @@ of open items, and the release's own:
   accumulator's upper bits, where a turn back across 2^18 of a half sum is
   not made in every cell.
 
-Open in the release 1.3 candidate (doc/release.rst, runs/release_build_13.rst):
+Open in release 1.3 and the 1.3.1 candidate (doc/release.rst, runs/release_build_13.rst):
 
-- No clean `make signoff` of the commit that holds the 1.3 views has run,
-  nor `signoff run --release` on one.
-- The base fails the sign-off's `clocks` check on five clock pins of one
-  440 um leaf at station 4 (review row C24); the metal-only change list
-  fixes it in the ECO design, and the flow's leaf split does not yet.
-- Five clock nets end off met3-met4 after the repair's and the antenna
-  rounds' incremental routes, `clock_west_hub_out` with 507 um of met1 and
-  394 um of met2 along the west band (review row C23); routed back they left
-  14 to 35 overflowed gcells.
-- The SRAM read nets still carry buffer chains (6 `dout0` and 16 `dout1`
-  nets), and no station's read path is within 0.3 ns of release 1.1's;
-  the causes are traced in runs/sram_read_chains.rst (review row C20).
-- The `vis_*` flops are at 4.128 to 4.142 ns at ss, 58 ps under their
-  4.2 ns limit.
+- Release 1.3's base fails the sign-off's `clocks` check on five clock pins
+  of one 440 um leaf at station 4 (review row C24); its metal-only change
+  list fixes them in the ECO design, which is the release. The 1.3.1
+  candidate's leaf split fixes them in the base; its clean build and
+  `--release` have not run to their end.
+- Clock nets end off met3-met4 after the repair's and the antenna rounds'
+  incremental routes (review row C23, pending row `core_clock_layers`):
+  in 1.3 five, `clock_west_hub_out` with 507 um of met1 and 394 um of met2
+  along the west band; in the 1.3.1 candidate 12. Routed back they left 14
+  to 35 overflowed gcells.
+- The SRAM read nets still carry buffer chains (1.3: 6 `dout0` and 16
+  `dout1` nets; 1.3.1 candidate: 8 and 17), and 5 of the 16 station read
+  ports in 1.3 (3 in the 1.3.1 candidate) are not within 0.3 ns of release
+  1.1's read paths (review row C20, pending row `core_sram_read_paths`);
+  the causes are traced in runs/sram_read_chains.rst, and the floorplan fix
+  of the SRAM top faces is untried.
+- Detailed routing starts with 2 overflowed gcells in both
+  (`core_global_route_overflow`).
+- Release 1.3's `vis_*` flops are at 4.128 to 4.142 ns at ss, 58 ps under
+  their 4.2 ns limit (1.3.1 candidate: 3.913 to 3.930 ns).
 
 Known weaknesses of release 1.2, not in the sign-off's checks:
 
