@@ -390,7 +390,7 @@ The tree step's balance on placement estimates equals the build of
 ``make check-scan`` on the top passed: 20 chains of 1,068 to 1,069 flops,
 each flushed with 128 bits, and the 294 spare scan flops on none. Not run
 on this build: the strip's checks (the strip is unchanged) and the
-metal-only ECO stage's bad-input tests on the new base.
+metal-only ECO stage's bad-input tests, which ran later (below).
 
 ``make check-metal-eco`` on the build of 1e3e762:
 
@@ -402,3 +402,19 @@ metal-only ECO stage's bad-input tests on the new base.
     ECO DEF COMPARE PASS
     FIGURE base_layer_shapes 37451901
     BASE LAYERS CHECK PASS
+
+A clean clone of 1e3e762 started ``make signoff THREADS=6`` with the lock
+beside it, an empty HOME and without ``--record``. By its global route
+stage its top's ``3_place.def`` and ``5_1_grt.guide`` equal the build of
+1e3e762's byte for byte, and its strip's ``6_final.def`` equals release
+1.3's. It was stopped there, before detailed routing, so the candidate has
+no clean build to its end and no ``--release`` run yet.
+
+``tests/metal_eco/stage_errors.sh`` and ``tests/metal_eco/run.sh`` ran on
+the new base: the stage stopped on each bad change list (FLW-0307, 0305,
+0312), the real ECO passed the base-layer check, and the check failed on
+each bad layout (missing and truncated GDS, a moved delay cell, a moved
+fill cell), ending ``BASE LAYERS CHECK FAULTS DETECTED``.
+
+A clean-clone ``.ci/run`` of c2f0455 with an empty HOME passed in 26 min
+52 s (ALL TESTS PASSED), with other builds on the machine.
