@@ -30,9 +30,13 @@ sdc = ["constraints/correlator_core/shift.sdc"]
 name = "mbist"
 sdc = ["constraints/correlator_core/mbist.sdc"]
 
+# Timing reads the run-time view that every timing run of the flow reads: the
+# kit's, with the output hold arcs of dout0 and dout1 that it lacks
+# (flow/lib/sram_views.tcl)
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
 lef = "build/correlator_core/sram/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+lib = "build/correlator_core/sram/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib"
 model = ["tb/sky130_sram_1kbyte_1rw1r_32x256_8.sv"]
 
 [[macro]]
@@ -173,4 +177,4 @@ output_ns = [0.0, 16.0]
 
 [[timing.macro_pin]]
 name = ["*u_sram/addr0*", "*u_sram/addr1*", "*u_sram/wmask0*"]
-reason = "the SRAM view limits these pins to 0.04 ns of slew, which no cell meets; they are held to the design's 1.5 ns and the SRAM timing is an estimate"
+reason = "the kit's SRAM view limits these pins to 0.04 ns of slew, which no cell meets, and the run-time view leaves that limit out; they are held to the design's 1.5 ns and the SRAM timing is an estimate"

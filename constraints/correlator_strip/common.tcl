@@ -44,10 +44,12 @@ set core_period [get_property [get_clocks core_clk] period]
 # STREAMS BETWEEN STRIPS
 # setup: the sender's share 2.3 ns (1.790 used), the channel 0.2 ns (0.013
 # used) and the receiver's share 6.8 ns (6.260 used) of the 12.1 ns after
-# uncertainty. The receiver's input budget is the sender's share and the
-# channel, and the sender's output budget the channel and the receiver's share.
-set_input_delay {*}$core_outside -max 2.5 [get_ports {down_in_* up_in_*}]
-set_output_delay {*}$core_outside -max 7.0 [get_ports {down_out_* up_out_*}]
+# uncertainty. Each side is held to its own share: the input delay leaves the
+# receiver its 6.8 ns and the output delay leaves the sender its 2.3 ns, so
+# two strips that each meet these budgets meet the flat path with the
+# channel's 0.2 ns and 2.8 ns to spare.
+set_input_delay {*}$core_outside -max 5.3 [get_ports {down_in_* up_in_*}]
+set_output_delay {*}$core_outside -max 9.8 [get_ports {down_out_* up_out_*}]
 # hold: the receiver takes arrivals from 0.25 ns before its mean (-0.005 ns
 # used at ff) and pads its own inputs, so the sender's output keeps that
 # padding, the hold uncertainty and no channel delay

@@ -39,7 +39,46 @@ if {$remaining != 0} {
   puts stderr "$liberty_source: $remaining more 0.04 ns slew limits than on [join $limited_buses {, }]"
   exit 1
 }
-set note "/* Run-time copy of $liberty_source without the 0.04 ns slew limit\n   on [join $limited_buses {, }], written by flow/lib/sram_views.tcl */\n"
+
+# OUTPUT HOLD
+# The kit's view gives each read port one arc, from the falling clock edge,
+# after which the word is valid, and none for how long the previous word
+# stays, so timing would check the capture flops' hold against the falling
+# edge alone. The kit's simulation model of the macro drives dout0 and dout1
+# unknown 1 ns after every rising edge of clk0 and clk1 (T_HOLD, a figure
+# that the model calls arbitrary). Each read port gets that output hold as a
+# rising-edge arc of 1.0 ns, an estimate, in the same typical view as the
+# macro's other figures, so the constraints derate it like them (0.90 early
+# at every corner). Its max side, the word going unknown 1.1 ns after the
+# rising edge, lies a full cycle before the capture edge and is looser than
+# the falling-edge arc.
+set output_hold 1.0
+set hold_row [join [lrepeat 3 [format %.3f $output_hold]] {, }]
+set slew_row {0.002, 0.005, 0.016}
+foreach {bus clock} {dout0 clk0 dout1 clk1} {
+  set arc "\n        timing()\{ \n"
+  append arc "            /* output hold estimate from the kit model's T_HOLD, added by flow/lib/sram_views.tcl */\n"
+  append arc "            timing_sense : non_unate; \n"
+  append arc "            related_pin : \"$clock\"; \n"
+  append arc "            timing_type : rising_edge; \n"
+  foreach {table row} [list cell_rise $hold_row cell_fall $hold_row rise_transition $slew_row fall_transition $slew_row] {
+    append arc "            $table\(CELL_TABLE) \{\n"
+    append arc "            values(\"$row\",\\\n"
+    append arc "                   \"$row\",\\\n"
+    append arc "                   \"$row\");\n"
+    append arc "            \}\n"
+  }
+  append arc "        \}"
+  set pattern [string map [list BUS $bus] {\n\s*pin\(BUS\[31:0\]\)\s*\{}]
+  set spans [regexp -all -indices -inline $pattern $liberty]
+  if {[llength $spans] != 1} {
+    puts stderr "$liberty_source: [llength $spans] pins named $bus\[31:0\], one expected"
+    exit 1
+  }
+  set end [lindex $spans 0 1]
+  set liberty [string range $liberty 0 $end]$arc[string range $liberty [expr {$end + 1}] end]
+}
+set note "/* Run-time copy of $liberty_source without the 0.04 ns slew limit\n   on [join $limited_buses {, }], and with an estimated output hold arc of $output_hold ns\n   from the rising clock edge on dout0 and dout1, written by flow/lib/sram_views.tcl */\n"
 write_text $views_dir/${master}_$corner.lib $note$liberty
 
 # PHYSICAL VIEW
