@@ -39,7 +39,9 @@ Clocks and modes
      - 1
      - 1
 
-In ``func`` and ``mbist`` the two clocks are asynchronous. Both must run whenever a reset is applied. In
+In ``func`` and ``mbist`` the two clocks are asynchronous. Both must run whenever a reset is applied.
+Outside resets ``ring_clk`` may stop. The core runs on, and a ring access in flight
+completes once ``ring_clk`` runs again. In
 ``shift`` mode the reset synchronizers pass their pins straight through and every
 clock gate is open.
 
@@ -233,8 +235,8 @@ The core correlates while ``run`` is set, where ``run`` = CONTROL.enable and MBI
 idle. The cycle in which ``run`` first reads 1 starts a run, and the link samples
 presented in that cycle and later are the run's samples 0, 1, 2 and so on. Samples
 presented before a run starts are never used. The exact cycle is not visible at the
-ports, but it always lies before the ring frame that set enable returns with status
-0x01, so samples presented after that frame has returned belong to the run (if
+ports, but it always lies before the first byte of the reply to the frame that set
+enable (status 0x01), so samples presented after that frame has returned belong to the run (if
 MBIST is idle).
 
 At the start of a run the delays and the block length are taken from their registers,
@@ -317,7 +319,7 @@ Frames
 
 A frame is seven consecutive ``ring_clk`` cycles with ``ring_in_frame`` high, one
 byte a cycle on ``ring_in_data``. Frames are separated by at least one cycle with
-``ring_in_frame`` low.
+``ring_in_frame`` low. ``ring_in_data`` is ignored while ``ring_in_frame`` is low.
 
 .. list-table::
    :header-rows: 1
@@ -374,7 +376,8 @@ Registers
 =========
 
 Addresses are the 7-bit address of the command byte. Bits not listed read 0 and
-ignore writes.
+ignore writes (the BLOCK_LENGTH and STATION_DELAY clamps read the whole written
+value).
 
 .. list-table::
    :header-rows: 1
@@ -394,7 +397,7 @@ ignore writes.
      - at once
    * - 0x01
      - BLOCK_LENGTH
-     - [15:0] samples per block, writes clamp to 256 .. MAX_BLOCK_LENGTH
+     - [15:0] samples per block, a write clamps its whole 32-bit value to 256 .. MAX_BLOCK_LENGTH
      - read/write
      - 256
      - next run
@@ -413,7 +416,7 @@ ignore writes.
      - 
    * - 0x08 + s
      - STATION_DELAY[s], s = 0 to 7
-     - [8:0] delay in samples, writes clamp to 500
+     - [8:0] delay in samples, a write clamps its whole 32-bit value to 500
      - read/write
      - 0
      - next run
@@ -427,7 +430,8 @@ ignore writes.
 MAX_BLOCK_LENGTH is min(32,768, floor((2\ :sup:`W-1` - 1) / 18)), which the plan's
 accumulator width table evaluates. A read returns the clamped value that
 was written, which is the value the next run will use. Alignment and framing bits are
-sticky. STATUS counts blocks dropped because the collector was busy. The MBIST
+sticky. STATUS records an event 9 to 10 cycles after station 0's link cycle of its
+position plus d\ :sub:`0`, where a dropped block's position is its last. STATUS counts blocks dropped because the collector was busy. The MBIST
 register and the ``mbist_*`` pins are described under MBIST.
 
 Bridge
@@ -483,7 +487,8 @@ with port 1 idle.
   while MBIST is busy, and both are static once done.
 
 The words MBIST leaves in the macros are never read as samples, since every run
-refills its delay lines.
+refills its delay lines. MBIST leaves the grid, the collector and the visibility
+output alone, so a block already kept is delivered in full while MBIST runs.
 
 Resets
 ======

@@ -34,12 +34,11 @@ def read_package(path=PACKAGE):
 # REGISTER CLAMPS
 
 def effective_block_length(written, constants):
-    value = written & 0xFFFF
-    return max(constants["MIN_BLOCK_LENGTH"], min(constants["MAX_BLOCK_LENGTH"], value))
+    return max(constants["MIN_BLOCK_LENGTH"], min(constants["MAX_BLOCK_LENGTH"], written))
 
 
 def effective_delay(written, constants):
-    return min(constants["MAX_DELAY"], written & 0x1FF)
+    return min(constants["MAX_DELAY"], written)
 
 
 # BEAT ORDER
