@@ -4,6 +4,9 @@ import subprocess
 import time
 
 CORNERS = {"ss": "ss_100C_1v60", "tt": "tt_025C_1v80", "ff": "ff_n40C_1v95"}
+# The run-time SRAM view that the flow writes (flow/lib/sram_views.tcl): the
+# kit's typical view with the output hold arcs that it lacks
+SRAM_VIEW = os.path.join("correlator_core", "sram", "sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib")
 BLOCK = "correlator_strip"
 LEVELS = ("correlator_strip", "correlator_core")
 
@@ -15,6 +18,7 @@ def add_design_arguments(parser):
     parser.add_argument("--block-netlist", help="the strip's final netlist at the top, default BUILD/correlator_strip/6_final.v")
     parser.add_argument("--flat-spef", help="the joined SPEF at the top, {corner} for the corner, "
                         "default BUILD/flat_parasitics/LEVEL_{corner}.spef")
+    parser.add_argument("--sram-lib", help=f"the SRAM's timing view at the top, default BUILD/{SRAM_VIEW}")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--timeout", type=int, default=3600, help="seconds for each session")
 
@@ -35,13 +39,15 @@ def design_files(options, corner):
     if options.level != BLOCK:
         files["CHECK_NETLISTS"].append(options.block_netlist or os.path.join(block_dir, "6_final.v"))
         files["CHECK_BLOCK"] = BLOCK
+        files["CHECK_SRAM_LIB"] = options.sram_lib or os.path.join(options.build, SRAM_VIEW)
         files["CHECK_SPEF"] = options.flat_spef.format(corner=name) if options.flat_spef else \
             os.path.join(options.build, "flat_parasitics", f"{options.level}_{name}.spef")
     return files
 
 
 def missing_files(files):
-    paths = list(files["CHECK_NETLISTS"]) + [files["CHECK_SPEF"]]
+    paths = list(files["CHECK_NETLISTS"]) + [files["CHECK_SPEF"]] + \
+        ([files["CHECK_SRAM_LIB"]] if "CHECK_SRAM_LIB" in files else [])
     return [path for path in paths if not os.path.isfile(path)]
 
 

@@ -24,7 +24,9 @@ set threads [expr {[info exists ::env(CHECK_THREADS)] ? $::env(CHECK_THREADS) : 
 sta::set_thread_count $threads
 
 # LIBERTY
-# The SRAM has a typical view only. The constraints derate it at every corner.
+# At the top the SRAM's view is the flow's run-time copy of the kit's, with
+# its output hold arcs (flow/lib/sram_views.tcl). It has a typical view only,
+# which the constraints derate at every corner.
 set corner_names [dict create ss ss_100C_1v60 tt tt_025C_1v80 ff ff_n40C_1v95]
 if {![dict exists $corner_names $corner]} {
   error "unknown corner $corner"
@@ -32,7 +34,9 @@ if {![dict exists $corner_names $corner]} {
 set corner_name [dict get $corner_names $corner]
 set kit_root $::env(PDK_ROOT)/sky130A/libs.ref
 read_liberty [require_file $kit_root/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$corner_name.lib]
-read_liberty [require_file $kit_root/sky130_sram_macros/lib/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib]
+if {$block_module ne ""} {
+  read_liberty [require_file [required_environment CHECK_SRAM_LIB]]
+}
 
 # NETLISTS
 foreach netlist $netlists {

@@ -154,6 +154,11 @@ for corner in options.corners:
                 elif entry["paths"] != data_pins:
                     fail(f"{corner}: {port} {check} of station {station} reaches {entry['paths']} of its {data_pins} "
                          "capture flops")
+                elif check == "hold" and entry["edge"] != "rise":
+                    # Without the view's output hold arc the hold check falls
+                    # back on the falling-edge read arc, half a cycle looser
+                    fail(f"{corner}: {port} hold of station {station} is launched by the {entry['edge']}ing edge, "
+                         "so the SRAM view has no output hold arc from the rising edge")
                 else:
                     results[(corner, port, station, check)] = entry
     ports_found = ["dout1"] + (["dout0"] if dout0_stations else [])
@@ -206,7 +211,11 @@ lines = [
     "",
     "Every figure here is an estimate. The SRAM macro has a typical view only (TT, 1.8 V, 25 C), which",
     "is read at every corner, with the 10% derate that the constraints set on it. The macro launches",
-    "its read data after the falling edge of its clock, so the capture flop gets half a cycle.",
+    "its read data after the falling edge of its clock, so the capture flop gets half a cycle. The",
+    "previous word stays until the output hold after the rising edge, an arc of 1.0 ns that the",
+    "run-time view adds from the kit model's T_HOLD (0.90 ns with the early derate), so hold is",
+    "checked against that arc: launched by the rising edge at the macro's clock pin and captured by",
+    "the same edge at the flop.",
     "",
     "Each row is the worst bit of one station: the slack of the worst path from the macro's read data",
     "pins to the port's capture flops. Launch is the latency of the launching clock edge at the macro's",
@@ -246,6 +255,8 @@ with open(report_path, "w") as handle:
 
 # SUMMARY
 print()
+holds = [(results[(corner, port, station, "hold")]["slack"], corner, port, station)
+         for corner in options.corners for port in ports_reported for station in range(options.stations)]
 print("SRAM read paths, worst bit per station, ns (estimates: typical-only SRAM view)")
 print(f"{'corner':<7}{'port':<6}{'station':>8}{'setup':>9}{'launch':>8}{'capture':>9}{'skew':>8}{'hold':>9}  worst setup bit")
 for corner in options.corners:
@@ -255,5 +266,8 @@ for corner in options.corners:
             hold = results[(corner, port, station, "hold")]
             print(f"{corner:<7}{port:<6}{station:>8}{setup['slack']:>9.3f}{setup['launch']:>8.3f}{setup['capture']:>9.3f}"
                   f"{setup['skew']:>8.3f}{hold['slack']:>9.3f}  {setup['end']}")
+worst_hold = min(holds)
+print(f"hold against the output hold arc: worst {worst_hold[0]:+.3f} ns ({worst_hold[1]}, {worst_hold[2]}, station "
+      f"{worst_hold[3]}), {sum(1 for hold in holds if hold[0] < 0)} of {len(holds)} station ports below 0")
 print(f"wrote {report_path} and {csv_path}")
 print("SRAM READ PATHS WRITTEN (estimates)")

@@ -95,6 +95,12 @@ expect_fault read_paths_renamed_capture "ff: station 3 dout1: no dout1_word capt
   read_paths --build "$BUILD" --netlist "$TEST_DIR/renamed_capture.v" --corners ff \
   --out "$TEST_DIR/read_paths_renamed_capture"
 
+# The kit's SRAM view, which has no output hold arc: the hold check would
+# fall back on the falling-edge read arc
+expect_fault read_paths_no_hold_arc "ff: dout[01] hold of station [0-7] is launched by the falling edge" \
+  read_paths --build "$BUILD" --sram-lib "$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/lib/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib" \
+  --corners ff --out "$TEST_DIR/read_paths_no_hold_arc"
+
 # FLAT TIMING RECORD
 # Broken copies of a flat_timing.py run made by make flat-timing-record
 FLAT_RUN="$REPORT_DIR/flat_timing"
