@@ -230,9 +230,10 @@ or between the top and a strip, has three parts: the sender's share from its
 clock to the pin, the wire from pin to pin, and the receiver's share from the
 pin to its capturing register with setup. The three fit the 12.1 ns that the
 12.5 ns period leaves after 0.4 ns of uncertainty. A strip's input budget is
-the sender's share plus the wire, and its output budget is the wire plus the
-receiver's share, so two strips that each meet their own budgets also meet the
-flat path. For hold, the receiver states the earliest arrival it takes and pads
+the 12.1 ns less the receiver's share, and its output budget is the 12.1 ns
+less the sender's share, so each strip is held to its own share, and two strips
+that each meet their own budgets also meet the flat path. Where the top is the
+other side, its share is the rest of the cycle, wire included. For hold, the receiver states the earliest arrival it takes and pads
 its own inputs for it, and the sender's output budget follows from that.
 
 The uses below come from ``make port-budgets`` on the build of 54527d1, read
@@ -255,8 +256,8 @@ A strip's own share keeps 0.5 ns, and each hold share 0.2 ns.
      - 2.3 (1.790)
      - 0.2 (0.013)
      - 6.8 (6.260)
-     - 2.5
-     - 7.0
+     - 5.3
+     - 9.8
    * - ``row_``, top registers to strip
      - 4.8 with the wire (3.747)
      -

@@ -655,7 +655,7 @@ budgets.
      - 1
      - in
      - west
-     - input 3.0, 0.1
+     - input 7.0, 0.85
      - from the top's reset synchronizer
    * - ``strip_index``
      - 2
@@ -673,67 +673,69 @@ budgets.
      - 5
      - in
      - west
-     - ``shift``: input 20.0, 0.1
+     - input 4.8, -0.10 (``shift``: 20.0, -0.10)
      - chain inputs, not used in ``func``
    * - ``scan_out``
      - 5
      - out
      - west
-     - output half the period, 0.0 (6.25 in ``func``, 20.0 in ``shift``)
+     - output half the period, -0.15 (6.25 in ``func``, 20.0 in ``shift``)
      - chain outputs, continued through the top's flops
    * - ``row_a_data``, ``row_b_data``
      - 8 each
      - in
      - west
-     - input 1.0, -0.25
+     - input 4.8, -0.20
      - row r at [4r+3:4r]
    * - ``row_a_valid``, ``row_a_last``, ``row_a_keep``, ``row_b_valid``,
        ``row_b_last``, ``row_b_keep``
      - 2 each
      - in
      - west
-     - input 1.0, -0.25
+     - input 4.8, -0.20
      - row r at bit r
    * - ``down_in_data``, ``down_in_valid``
      - 64, 16
      - in
      - north
-     - input 1.0, -0.25
+     - input 5.3, -0.25
      - column c = 1..16 at index c-1
    * - ``down_out_data``, ``down_out_valid``
      - 64, 16
      - out
      - south
-     - output 1.5, 0.0
+     - output 9.8, 0.30
      - registered in row 1
    * - ``up_in_data``, ``up_in_valid``
      - 32, 8
      - in
      - south
-     - input 1.0, -0.25
+     - input 5.3, -0.25
      - column c = 0..7 at index c
    * - ``up_out_data``, ``up_out_valid``
      - 32, 8
      - out
      - north
-     - output 1.5, 0.0
+     - output 9.8, 0.30
      - registered in row 0
    * - ``dump_shift``
      - 2
      - in
      - east
-     - input 2.0, 0.1
+     - input 5.0, 0.0
      - row r at bit r, from the collector's register, fans out to the row's 17
        shadow registers
    * - ``dump_data``
      - 4W
      - out
      - east
-     - output 4.0, 0.0
+     - output 6.3, 0.10
      - row r at [r 2W +: 2W] as {imaginary, real}, cell 16's shadow, bit 0 of
        each half 0
 
 Each column's north and south pins lie at the same x, so one strip's
 ``down_out_*`` sit over the next strip's ``down_in_*`` and its ``up_in_*`` under
 that strip's ``up_out_*``. A stream crossing a boundary is one flop-to-flop hop,
-with 1.5 ns outside the sending strip and 1.0 ns outside the receiving one.
+with 9.8 ns outside the sending strip and 5.3 ns outside the receiving one, so
+that each strip keeps to its own share of the 12.1 ns: 2.3 ns sending and
+6.8 ns receiving.
