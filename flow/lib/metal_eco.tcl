@@ -286,6 +286,26 @@ dict for {handle function} $handles {
 }
 close $spare_report
 
+# NETS LEFT WITHOUT A LOAD
+# A net that the change list leaves with no pin at all, such as the output net
+# of a base cell that the change takes out of a path, is removed. One left
+# with a driver and no load would be routed to nothing, so the stage stops
+# and asks for the driver to be disconnected too.
+set removed_nets {}
+foreach name [dict keys $changed_nets] {
+  set net [$block_db findNet $name]
+  set pins [concat [$net getITerms] [$net getBTerms]]
+  if {[llength $pins] == 0} {
+    lappend removed_nets $name
+    odb::dbNet_destroy $net
+    dict unset changed_nets $name
+    utl::info FLW 324 "net $name has no pin left and is removed"
+  } elseif {[llength [$net getBTerms]] == 0 &&
+            [llength [lmap pin [$net getITerms] {expr {[$pin isOutputSignal] ? [continue] : $pin}}]] == 0} {
+    utl::error FLW 325 "net $name keeps its driver and no load; disconnect the driver too"
+  }
+}
+
 # NO CELL MOVED, ADDED OR REMOVED
 set moved {}
 foreach instance [$block_db getInsts] {
@@ -400,6 +420,9 @@ proc pin_reached {net pin} {
 
 set unrouted {}
 set net_report [open $reports_dir/metal_eco_nets.txt w]
+foreach name $removed_nets {
+  puts $net_report $name
+}
 foreach name $changed {
   set net [$block_db findNet $name]
   set pins [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
