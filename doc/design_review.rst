@@ -472,8 +472,12 @@ has not been made yet is marked "not run yet".
        station 4) and +3.916 ns (``dout1``, station 7), 13 of the 16
        station ports within 0.3 ns of release 1.1's, and 8 ``dout0`` and 17
        ``dout1`` nets with buffers (``runs/reports_1e3e762/sram_read_paths.rst``).
-       After three attempts the aim stays open in ``signoff/pending``
-       (``core_sram_read_paths``) with its best figure.
+       Release 1.4 (the build of bafacd5): +2.721 ns (``dout1``, station 7)
+       and +4.216 ns (``dout0``, station 4), with 5 ``dout0`` and 23
+       ``dout1`` nets buffered, none for hold
+       (``runs/reports_bafacd5/sram_read_paths.rst``). After three attempts
+       the aim stays open in ``signoff/pending`` (``core_sram_read_paths``)
+       with its best figure.
    * - C21
      - The delay cells that the reset floor puts in front of the strips'
        ``core_rst_n`` pins (``dlygate4sd3_1``) drive those pins, and they are
@@ -482,11 +486,12 @@ has not been made yet is marked "not run yet".
        4.4 fF, against 0.066 ns for ``buf_2`` into 5.5 fF), so the strip's
        assumption about its environment no longer holds for that pin.
      - minor
-     - Fixed in release 1.3 by the first metal-only ECO: in its base only
-       ``u_strip1`` takes reset delay cells, and a spare ``buf_2``
-       (``spare_g020_buf_2_7``) now drives its ``core_rst_n`` from the last
-       delay (``eco/correlator_core.eco``). The other strips' pins are driven
-       by ``buf_4`` and ``buf_6`` cells.
+     - Fixed by the metal-only change list (``eco/correlator_core.eco``). In
+       the release 1.4 base every strip takes reset delay cells, and a spare
+       ``buf_2`` drives each strip's ``core_rst_n`` from the last delay that
+       it keeps; ``u_strip1`` and ``u_strip2`` leave one delay out, since
+       with all of them and the buffer their resets came 0.465 ns over and
+       0.044 ns within the 7.0 ns setup budget.
      - ``make port-budgets`` on the build of 1e7440c, environment table
        (``runs/reports_1e7440c/port_budgets.rst``: ``core_rst_n`` driven by
        ``dlygate4sd3_1``); open, among the README's known weaknesses. A
@@ -498,7 +503,10 @@ has not been made yet is marked "not run yet".
        the ECO design, and ``make port-budgets`` on it finds every group
        within its budget, ``core_rst_n`` setup +0.740 ns and hold +0.097 ns
        over its floor, driven by ``buf_2`` or stronger at every strip
-       (``runs/reports_7ba659b/port_budgets.rst``).
+       (``runs/reports_7ba659b/port_budgets.rst``). Release 1.4: every strip's
+       pin driven by ``buf_2``, ``core_rst_n`` setup +0.537 ns and hold
+       +0.634 ns over its floor at worst
+       (``runs/reports_bafacd5/port_budgets.rst``).
    * - C22
      - The ECO rounds listed the clock branch roots sorted as object handles,
        which are memory addresses, so another checkout made the first round's
@@ -540,7 +548,8 @@ has not been made yet is marked "not run yet".
        and its trunk and branch nets have 1,360 um of met1 and 2,285 um of
        met2 with 47 runs over 14 um. After four attempts to route the later
        leavers back, the aim stays open in ``signoff/pending``
-       (``core_clock_layers``) with 7ba659b's figures as its best.
+       (``core_clock_layers``). Release 1.4 (the build of bafacd5): 1,153 um
+       of met1 and 1,953 um of met2 with 31 runs over 14 um.
    * - C24
      - In the release 1.3 base the tree builder put station 4's
        ``read_address[6]`` and ``[7]`` registers on one leaf with three

@@ -28,6 +28,8 @@ The stage does the following, in this order:
 - maps each new cell onto the nearest free spare of its master, measured to the
   mean position of the pins that it will join or to a named base cell, frees
   that spare's inputs from its group's tie net, and makes its connections;
+- removes a net that the change list leaves with no pin, and stops on one
+  left with a driver and no load;
 - stops if any base cell was moved, resized, added or removed;
 - holds every other net's wiring as fixed special wiring, routes only the
   changed nets (the rewired nets, the spare's nets and the tie nets that lost

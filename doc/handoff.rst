@@ -41,9 +41,9 @@ Every view is written by ``flow/lib/views.tcl``, each corner and each mode in an
 openroad session of its own. The sizes below come from the build of 1e7440c, release 1.2
 (``runs/release_build_12.rst``), and the strip's from the build of 537e51a, release 1.1, which
 release 1.2 keeps; sizes are in decimal kB and MB. The committed views are now those of the
-release 1.3.1 candidate, the build of 1e3e762 with its metal-only ECO (``runs/release_build_13.rst``):
-the strip's views are release 1.3's, and the core's are written from the ECO design's
-``6_final.odb``. Release 1.3's views stay at b55faec and release 1.2's at 8d84780. On an earlier build (adb8017), ``make handoff
+release 1.4, the build of bafacd5 with the change list of fa8ae1b (``runs/release_build_14.rst``):
+the strip's views are written from its new build, and the core's from the ECO design's
+``6_final.odb``. Release 1.3.1's views stay at f41ea21, 1.3's at b55faec and 1.2's at 8d84780. On an earlier build (adb8017), ``make handoff
 THREADS=4`` took 2 min 21 s with every view written afresh, and about 5 s when
 they were up to date.
 
@@ -249,7 +249,11 @@ an SRAM is an estimate:
 - Setup and hold on the SRAM's own paths (address, data and controls into the
   macro, read data into the capture flops) at every corner, in sign-off and in any
   timing run from these files. The constraints derate the SRAM's cell delays by 10%
-  each way at every corner, which covers only part of the gap.
+  each way at every corner, which covers only part of the gap. The read data's
+  output hold, 1.0 ns after the rising clock edge, is the kit model's figure, which
+  the flow's run-time view adds as an arc (``flow/lib/sram_views.tcl``); a timing run
+  that reads the kit's view instead has no hold check on the capture flops against
+  the rising edge.
 - The SRAM's pin loads at ss and ff. Its clock pins load the clock tree, so they
   enter the core's insertion in the Liberty views.
 - MBIST at speed, and the 8 mW per macro that the power and IR figures assume.

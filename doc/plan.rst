@@ -547,15 +547,36 @@ SRAM read path
 The macro delivers read data after the falling edge, so the capture flops in the
 aligner get half a cycle, 12.5 / 2 = 6.25 ns. The port-1 flops (``dout1_word``)
 take the functional read word and the port-0 flops (``dout0_word``) the MBIST read
-word. Both sit at the read pins on the SRAM's own clock branch, with nothing
-between the macro pin and D, and each has its own clock gate that opens only in the
-cycle after a read of its port. The port-1 flops are kept off the scan chains, so
-the functional read path carries no scan multiplexer. The typical Liberty gives
-0.34 to 0.48 ns from the falling edge to ``dout``, about 0.55 ns with the extra 10%
-for a typical-only view and the 5% derate. With 0.4 ns uncertainty, 0.3 ns setup
-and 0.1 ns of macro-to-flop skew this leaves about 4.9 ns. The simulation model
-reads 3 ns after the falling edge, which would still leave about 2.45 ns. Both are
-estimates, since the SRAM model is typical-only.
+word. Each port's 32 flops sit along the macro's pin face, and each port has its own
+clock gate (``sdlclkp_4``) that opens only in the cycle after a read of that port.
+The port-1 flops are kept off the scan chains, so the functional read path carries
+no scan multiplexer. The typical Liberty gives 0.34 to 0.48 ns from the falling
+edge to ``dout``, about 0.55 ns with the extra 10% for a typical-only view and the
+5% derate. With 0.4 ns uncertainty, 0.3 ns setup and up to 0.6 ns of macro-to-flop
+skew this leaves about 4.4 ns. The simulation model reads 3 ns after the falling
+edge, which would still leave about 1.9 ns. Both are estimates, since the SRAM
+model is typical-only.
+
+The capture flops are not on the SRAM's clock branch. The clock tree builds two
+branches by hand: the SRAM branch, from the west hub at the spine's top, drives the
+macros' clock pins, and the gate branch, from a hub of its own on the trunk's first
+stretch, drives the clock gates, each of which drives its flops through a
+``clkbuf_4`` for every 8 of them. The tree balances both branches to one goal, the
+gate branch judged at its flops, so that a flop is clocked a gate and a buffer
+after a gate pin that is itself early. The two branches part at the trunk, so only
+the trunk is common to a macro and its flops.
+
+The previous word stays at ``dout`` until the output hold after the rising edge,
+1 ns in the kit's simulation model. The kit's timing view has no arc for it, so
+the run-time view that every timing run reads adds it from the rising edge
+(``flow/lib/sram_views.tcl``), 1.0 ns and derated like the macro's other figures,
+0.90 ns early at every corner. Hold at a capture flop is checked against that arc,
+and the flow's hold repair pads a read net where it falls short; setup has about
+4 ns to give. In the build of bafacd5 the capture flops' clock comes 0.37 to
+0.58 ns after their macro's clock pin at ss (late capture against early launch,
+0.11 to 0.18 ns at ff), and hold against the arc holds by at least +0.456 ns at
+ss and +0.719 ns at ff with no read net padded
+(``runs/reports_bafacd5/sram_read_paths.rst``).
 
 Inter-strip hold
 ----------------

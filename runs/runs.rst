@@ -640,3 +640,39 @@ top. A dash means the stage did not produce that figure.
      - 0 routing violations, drc and lvs clean
      - 196,184 (standard cells)
      - ``release_build_13.rst``, 1e3e762
+   * - Both levels, clean build of f41ea21 (``make signoff THREADS=6``, lock beside it, no ``--record``): release 1.3.1
+     - SIGNOFF PASS, strip 30 checks and top 33 (``lock``, ``rebuilt``, ``record``, ``frozen`` included); project checks pass; ``--release`` passes at both levels
+     - +0.950
+     - 0.00
+     - +0.200 (ff)
+     - 0, 2, 2 (repair route, antenna rounds, start of detailed routing)
+     - 0 routing violations, drc and lvs clean
+     - 196,184 (standard cells)
+     - ``release_build_14.rst``, f41ea21
+   * - Both levels from synthesis with the strip's stream budgets of 5.3 and 9.8 ns and the SRAM output hold arc; change list of 3fd908b (a ``buf_2`` after every strip's last reset delay)
+     - strip SIGNOFF PASS (29 checks, ``--record``); top SIGNOFF PASS (32 checks, ``--record``); ``make port-budgets``: ``core_rst_n`` setup 0.465 ns over at ``u_strip1``
+     - +0.755
+     - 0.00
+     - +0.200 (ff)
+     - 0, 1, 1
+     - 0 routing violations, drc and lvs clean
+     - 197,393 (standard cells)
+     - ``release_build_14.rst``, bafacd5 and 3fd908b
+   * - Top, metal-only ECO with ``u_strip1``'s last reset delay left out (trial)
+     - stopped in the ECO stage: the second delay's net broke the antenna rule (FLW-0323)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``release_build_14.rst``
+   * - Top, metal-only ECO with one reset delay left out of ``u_strip1``'s and ``u_strip2``'s paths: release 1.4
+     - SIGNOFF PASS, top 32 checks (``--record``); project checks, port budgets (0 groups over) and SRAM read-path report pass
+     - +0.756
+     - 0.00
+     - +0.200 (ff), +0.455 (ss)
+     - 0, 1, 1
+     - 0 routing violations, drc and lvs clean
+     - 197,393 (standard cells)
+     - ``release_build_14.rst``, bafacd5 and fa8ae1b
