@@ -261,3 +261,21 @@ inside make (strip 30 checks, top 33, ``lock``, ``rebuilt``, ``record``,
 SIGNOFF PASS, strip 30 checks and top 33. ``make clock-layers`` on its
 final DEF gives the development build's figures (met1 1,360 um, met2
 2,285 um, 47 runs).
+
+Bad-input tests on this build
+-----------------------------
+
+``tests/metal_eco/stage_errors.sh`` passed (METAL ECO STAGE ERRORS
+DETECTED): each bad change list stopped the stage, the new case among them,
+the change list of 1e3e762 as it stands on this base (FLW-0325, ``net
+u_strip1_reset_eco_delay_2_out keeps its driver and no load``).
+
+``tests/reports/run.sh`` passed (REPORT FAULTS DETECTED), with the new case
+of the kit's SRAM view (every hold path launched by the falling edge). Its
+first run on this build failed on the renamed-capture case: in this build
+the capture flops' output nets take the flops' names, so renaming every
+``dout1_word`` in the netlist renamed those nets too, and the session
+stopped on partly annotated drivers before the check that the case is
+for. The case now renames the flops on their instance lines and in the
+joined SPEF's name map, and then fails as it should (``ff: station 3
+dout1: no dout1_word capture flop``).

@@ -88,12 +88,16 @@ expect_fault read_paths_partial_annotation "partially annotated" \
   read_paths --build "$BUILD" --flat-spef "$BUILD/correlator_core/6_final_{corner}.spef" --corners ff \
   --out "$TEST_DIR/read_paths_partial_annotation"
 
-# The top netlist with station 3's dout1 capture flops renamed
-sed 's/g_station\[3\]\.u_aligner\.dout1_word\[/g_station[3].u_aligner.dout1_held[/g' \
+# The top netlist with station 3's dout1 capture flops renamed, on their
+# instance lines alone, so that their nets keep their names, and the joined
+# SPEF at ff with the same instances renamed in its name map
+sed -E '/^ *sky130_fd_sc_hd__[a-z0-9_]+ \\g_station\[3\]\.u_aligner\.dout1_word\[[0-9]+\]_reg /s/dout1_word\[/dout1_held[/' \
   "$BUILD/correlator_core/6_final.v" > "$TEST_DIR/renamed_capture.v"
+sed -E 's/^(\*[0-9]+ g_station\\\[3\\\]\\\.u_aligner\\\.)dout1_word(\\\[[0-9]+\\\]_reg)$/\1dout1_held\2/' \
+  "$BUILD/flat_parasitics/correlator_core_ff_n40C_1v95.spef" > "$TEST_DIR/renamed_capture_ff_n40C_1v95.spef"
 expect_fault read_paths_renamed_capture "ff: station 3 dout1: no dout1_word capture flop" \
   read_paths --build "$BUILD" --netlist "$TEST_DIR/renamed_capture.v" --corners ff \
-  --out "$TEST_DIR/read_paths_renamed_capture"
+  --flat-spef "$TEST_DIR/renamed_capture_{corner}.spef" --out "$TEST_DIR/read_paths_renamed_capture"
 
 # The kit's SRAM view, which has no output hold arc: the hold check would
 # fall back on the falling-edge read arc
