@@ -2,8 +2,106 @@
 Release notes
 =============
 
-Release 1.3.1 (candidate)
-=========================
+Release 1.4
+===========
+
+Release 1.4 changes what the timing runs check. The RTL (frozen at
+4307312), the bench and the limits are release 1.3's, and so is the top's
+floorplan; both levels were built again. Its figures come from "the build
+of bafacd5" with the change list of fa8ae1b (``runs/release_build_14.rst``).
+Release 1.4 is e9e6008, which holds that build's views and sign-off
+record. A clean ``make signoff THREADS=6`` of e9e6008, with the lock beside
+it and without ``--record``, passed at both levels (strip 30 checks, top 33,
+``lock``, ``rebuilt``, ``record``, ``frozen`` and ``levels`` included), the
+project's checks passed, its final DEF, netlist and SPEF equal the build's
+byte for byte apart from the SPEF's date line, and ``signoff run
+--release`` passed at both levels (strip 30 checks, top 33).
+
+- SRAM output hold. The kit's SRAM view gives each read port one arc, from
+  the falling edge, and nothing for how long the previous word stays; the
+  kit's simulation model drives ``dout0`` and ``dout1`` unknown 1 ns after
+  every rising edge. The run-time view now carries that as an output hold
+  arc from the rising edge, 1.0 ns and derated 0.90 early like the macro's
+  other figures, an estimate, and every timing run reads it: the flow's
+  stages, the flat sessions of the project's checks and reports, and the
+  top's sign-off. The capture flops meet hold against it by at least
+  +0.455 ns at ss and +0.719 ns at ff, with no read net padded, and the SRAM
+  read-path report gives that slack for every station and port.
+- Strip stream budgets. The input delay of ``down_in_*`` and ``up_in_*``
+  goes from 2.5 to 5.3 ns and the output delay of ``down_out_*`` and
+  ``up_out_*`` from 7.0 to 9.8 ns, so each strip is held to its own share
+  of the cycle (receiver 6.8 ns, sender 2.3 ns) and two strips that meet
+  their own budgets meet the flat path. The strip was built again; its
+  setup now binds on its stream inputs, +0.446 ns at ss.
+- Metal-only change list. The new base gives all four strips' resets delay
+  cells at ff, so each strip's ``core_rst_n`` gets a spare ``buf_2``
+  (review row C21). ``u_strip1`` and ``u_strip2`` leave one delay out of
+  their paths, which otherwise came 0.465 ns over and 0.044 ns within the
+  strip's 7.0 ns setup budget with the buffer added. The stage removes a net
+  that a change leaves with no pin, and stops on one left with a driver
+  alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.3.1
+     - Release 1.4
+   * - Strip sign-off; setup at ss; hold at ff
+     - SIGNOFF PASS; +1.347; +0.077 ns
+     - SIGNOFF PASS; +0.446; +0.070 ns
+   * - Top sign-off, ECO design
+     - SIGNOFF PASS, 33 checks in the clean build
+     - SIGNOFF PASS, 32 checks (``--record``)
+   * - Top setup at ss; hold at ff; hold at ss
+     - +0.950; +0.200 ns; 
+     - +0.756; +0.200; +0.455 ns
+   * - SRAM capture flop hold against the output hold arc, ss; ff
+     - +0.385; +0.704 ns (the arc read against that layout afterwards)
+     - +0.455; +0.719 ns
+   * - Spare cells in use at the top
+     - 1
+     - 4
+   * - Flat setup at ss; hold at ff
+     - +0.844; +0.077 ns
+     - +0.695; +0.070 ns
+   * - Clock insertion and skew across both levels, ss; ff
+     - 4.478, 0.565 ns; 1.661, 0.193 ns
+     - 4.579, 0.644 ns; 1.705, 0.230 ns
+   * - ``vis_*`` flops at ss (limit 4.2 ns)
+     - 3.913 to 3.930 ns
+     - 3.935 to 3.952 ns
+   * - Clock pin slew at tt
+     - 110.7 ps
+     - 108.8 ps
+   * - Top placed cells; utilization; wire
+     - 14,287; 15.5%; 1.370 m
+     - 14,478; 15.5%; 1.383 m
+   * - Overflow after the repair route, after the antenna rounds, at the start of detailed routing
+     - 0, 2, 2
+     - 0, 1, 1
+   * - Clock trunk and branch nets on met1; met2; runs over 14 um
+     - 1,360 um; 2,285 um; 47
+     - 1,153 um; 1,953 um; 31
+   * - Worst SRAM read path at ss (estimate), ``dout0``; ``dout1``
+     - +3.744 ns, station 4; +3.916 ns, station 7
+     - +4.216 ns, station 4; +2.721 ns, station 7
+   * - Smallest strip port-budget margins
+     - ``core_rst_n`` setup +0.709 ns, hold +0.106 ns
+     - ``core_rst_n`` setup +0.537 ns, hold +0.634 ns; ``up_out_`` hold +0.140 ns
+   * - Static IR, VPWR and VGND across both levels
+     - 0.064% and 0.062%
+     - 0.064% and 0.063%
+   * - Top power
+     - 210.7 mW
+     - 212.2 mW
+
+Open in 1.4, each in ``signoff/pending``: review rows C20 and C23 and the
+overflow row (``core_sram_read_paths``, ``core_clock_layers``,
+``core_global_route_overflow``), and the rows of earlier releases.
+
+Release 1.3.1
+=============
 
 Release 1.3.1 builds the top's base with the leaf split of review row C24,
 so that the base passes the sign-off on its own and the metal-only change
@@ -13,9 +111,12 @@ figures come from "the build of 1e3e762": the top built again from its
 clock tree stage with the code of 1e3e762 at ``THREADS=6`` on the placement
 of the build of 7ba659b, and the strip of bf7b3db
 (``runs/release_build_13.rst``, section "Leaf split in the base"). 1e3e762
-holds the top's views and sign-off record from that build. No clean
-``make signoff`` of it has run to its end, and no ``--release`` run, so it
-is a candidate and release 1.3 stays current.
+holds the top's views and sign-off record from that build. Release 1.3.1
+is f41ea21, which is fe3304a with the lock's testbench: a clean ``make
+signoff THREADS=6`` of it passed at both levels (strip 30 checks, top 33,
+``lock``, ``rebuilt``, ``record``, ``frozen`` and ``levels`` included), the
+project's checks passed, and ``signoff run --release`` passed at both levels
+(strip 30 checks, top 33) (``runs/release_build_14.rst``).
 
 - Leaf split. The tree step split only buffers above the leaves, and left
   leaf buffers whole. A leaf whose registers spread over more than 300 um is
@@ -31,7 +132,7 @@ is a candidate and release 1.3 stays current.
 
    * - Figure
      - Release 1.3
-     - Release 1.3.1 candidate
+     - Release 1.3.1
    * - Top sign-off, base (``-D layout=6_base``)
      - fails ``clocks`` (5 pins, 218 ps at tt)
      - every design check passes, ``clocks`` included
@@ -81,7 +182,7 @@ is a candidate and release 1.3 stays current.
      - 210.7 mW
      - 210.7 mW
 
-Open in 1.3.1: the clean build and ``--release``; review rows C20
+Open in 1.3.1: review rows C20
 and C23 and the overflow row stand in ``signoff/pending``
 (``core_sram_read_paths``, ``core_clock_layers``,
 ``core_global_route_overflow``) with their attempts and best figures.

@@ -279,3 +279,23 @@ stopped on partly annotated drivers before the check that the case is
 for. The case now renames the flops on their instance lines and in the
 joined SPEF's name map, and then fails as it should (``ff: station 3
 dout1: no dout1_word capture flop``).
+
+Clean build of e9e6008 (release 1.4)
+------------------------------------
+
+e9e6008 holds the views and sign-off record of the build of bafacd5 with
+the change list of fa8ae1b. A clean clone of it, with the lock beside it,
+an empty HOME and without ``--record``, ran ``make signoff THREADS=6``,
+sharing the machine with other runs: it exited 0 in 1 h 37 min 46 s, with SIGNOFF
+PASS at both levels inside make (strip 30 checks, top 33, ``lock``,
+``rebuilt``, ``record``, ``frozen`` and ``levels`` included), and the
+project's checks passed. The top's ``1_synth.v``, ``3_place.def``,
+``5_1_grt.guide``, ``6_base.def``, ``6_final.def`` and ``6_final.v`` and the
+strip's ``6_final.def`` and ``6_final.v`` equal the build of bafacd5's byte
+for byte, and so does the top's SPEF at ss but for its date line.
+``signoff run --release`` on that build, each level with its own ``--out``
+and started once its views were written: SIGNOFF PASS, strip 30 checks and
+top 33.
+
+A clean clone of e9e6008 with an empty HOME ran ``make test THREADS=4``, the
+test command that CI runs at 8 threads: ALL TESTS PASSED in 14 min 57 s.

@@ -676,3 +676,12 @@ top. A dash means the stage did not produce that figure.
      - 0 routing violations, drc and lvs clean
      - 197,393 (standard cells)
      - ``release_build_14.rst``, bafacd5 and fa8ae1b
+   * - Both levels, clean build of e9e6008 (``make signoff THREADS=6``, lock beside it, no ``--record``): release 1.4
+     - SIGNOFF PASS, strip 30 checks and top 33 (``lock``, ``rebuilt``, ``record``, ``frozen`` included); project checks pass; ``--release`` passes at both levels
+     - +0.756
+     - 0.00
+     - +0.200 (ff), +0.455 (ss)
+     - 0, 1, 1
+     - 0 routing violations, drc and lvs clean
+     - 197,393 (standard cells)
+     - ``release_build_14.rst``, e9e6008
