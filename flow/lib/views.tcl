@@ -25,11 +25,28 @@ if {$view eq "lef"} {
   write_abstract_lef -bloat_occupied_layers $views_dir/$block.lef
 
   # ANTENNA VALUES
-  # The abstract states no antenna values, so the parent's antenna check would
-  # see a net into an input pin as one with no gate, and a net from an output
-  # pin as one with no diffusion. Each input pin gets the gate area of the
-  # cells that it drives inside the block, and each output pin the diffusion
-  # area of the cell that drives it, both read from the cell library's LEF.
+  # The abstract states no antenna values of its own, and the parent's check
+  # reads no metal inside the block. Each pin gets values that make the
+  # parent's check and repair judge the parent's metal as the built layout
+  # will: the block's metal, its gates and its drivers counted as they join
+  # the pin's net layer by layer. The parent's antenna check across the
+  # block's edge (make check-antennas-flat) judges the laid result.
+  #
+  # Gate: an input pin's gate area is that of the cells that it drives inside
+  # the block, diodes left out since they have no gate, less what the block's
+  # own metal on the pin's net takes of the limit. On each layer from the
+  # pin's up, the parent's metal and the block's join the same gates, so the
+  # parent may add only what the block leaves below the limit:
+  #   stated area = gate area - (block's side area on the layer) / limit,
+  # the least over the metal layers and, with the cut limit, the cut layers.
+  # Metal is summed shape by shape, so overlaps count twice and the area
+  # stated is, if anything, too small.
+  #
+  # Diffusion: an output pin's diffusion area is that of the cell that drives
+  # it, stated only where the block's wiring of the net stays on the pin's
+  # layer and below. A driver joined only through a higher metal protects no
+  # metal made before that one, and the parent's check would count it on
+  # every layer, so such a pin states none.
   set antenna_areas [dict create]
   set handle [open $cell_lef]
   set master ""
@@ -44,19 +61,76 @@ if {$view eq "lef"} {
     }
   }
   close $handle
+
+  # Thickness and the no-diffusion limits of each layer, from the technology
+  # LEF: side area over gate area on metal, cut area over gate area on cuts
+  set layer_thickness [dict create]
+  set layer_limit [dict create]
+  set handle [open $technology_lef]
+  set layer_name ""
+  while {[gets $handle line] >= 0} {
+    if {[regexp {^LAYER\s+(\S+)} $line -> layer_name]} {
+    } elseif {[regexp {^\s*THICKNESS\s+([0-9.]+)} $line -> value]} {
+      dict set layer_thickness $layer_name $value
+    } elseif {[regexp {^\s*ANTENNADIFF(SIDE)?AREARATIO\s+PWL\s+\(\s*\(\s*0\s+([0-9.]+)\s*\)} $line -> side value]} {
+      dict set layer_limit $layer_name $value
+    }
+  }
+  close $handle
+  set block_top_layer [$technology findLayer [lindex $signal_layers end]]
+  foreach layer [$technology getLayers] {
+    if {[$layer getNumber] > [$block_top_layer getNumber] + 1} {
+      break
+    }
+    set name [$layer getName]
+    if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] >= 1 &&
+        (![dict exists $layer_thickness $name] || ![dict exists $layer_limit $name])} {
+      utl::error FLW 329 "$technology_lef gives layer $name no thickness or no antenna limit"
+    }
+    if {[$layer getType] eq "CUT" && [$layer getNumber] > 1 && ![dict exists $layer_limit $name]} {
+      utl::error FLW 330 "$technology_lef gives cut layer $name no antenna limit"
+    }
+  }
+
   proc pin_area {areas pin kind} {
     set key "[[[$pin getInst] getMaster] getName]/[[$pin getMTerm] getName]"
     return [expr {[dict exists $areas $key $kind] ? [dict get $areas $key $kind] : 0.0}]
   }
+  # The antenna area of one shape: side area on metal, area on a cut
+  proc add_shape {totals_name layer box_width box_height} {
+    upvar $totals_name totals
+    set name [$layer getName]
+    if {[$layer getType] eq "ROUTING"} {
+      set area [expr {2.0 * ($box_width + $box_height) * [dict get $::layer_thickness $name]}]
+    } elseif {[$layer getType] eq "CUT"} {
+      set area [expr {$box_width * $box_height}]
+    } else {
+      return
+    }
+    if {[dict exists $totals $name]} {
+      set area [expr {[dict get $totals $name] + $area}]
+    }
+    dict set totals $name $area
+  }
+  set units [expr {double([$block_db getDbUnitsPerMicron])}]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+
   set pin_statements [dict create]
+  set figures [dict create stated 0 reduced 0 floor 0 undriven 0]
+  set least_fraction 1.0
   foreach port [$block_db getBTerms] {
     if {[$port getSigType] in {POWER GROUND} || [$port getNet] eq "NULL"} {
       continue
     }
+    set net [$port getNet]
     set gate_area 0.0
     set diff_area 0.0
     set sinks 0
-    foreach pin [[$port getNet] getITerms] {
+    foreach pin [$net getITerms] {
+      if {[[[$pin getInst] getMaster] getType] eq "CORE_ANTENNACELL"} {
+        continue
+      }
       if {[$pin isInputSignal]} {
         incr sinks
         set gate_area [expr {$gate_area + [pin_area $antenna_areas $pin GATE]}]
@@ -71,15 +145,86 @@ if {$view eq "lef"} {
     if {[$port getIoType] eq "OUTPUT" && $diff_area == 0.0} {
       utl::error FLW 63 "output [$port getName] has no driver with a diffusion area in $cell_lef"
     }
+
+    # The block's metal and cuts on the net, and the pin's own shapes
+    set totals [dict create]
+    set pin_level 0
+    foreach bpin [$port getBPins] {
+      foreach box [$bpin getBoxes] {
+        set layer [$box getTechLayer]
+        set pin_level [expr {max($pin_level, [$layer getNumber])}]
+        add_shape totals $layer [expr {[$box getDX] / $units}] [expr {[$box getDY] / $units}]
+      }
+    }
+    if {$pin_level == 0} {
+      utl::error FLW 326 "pin [$port getName] has no shape"
+    }
+    set wire_top_level 0
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      set paths [odb::dbWirePathItr]
+      $paths begin $wire
+      while {[$paths getNextPath $path]} {
+        while {[$paths getNextShape $path_shape]} {
+          set shape [$path_shape cget -shape]
+          if {[$shape isVia]} {
+            set via [$shape getTechVia]
+            if {$via eq "NULL"} {
+              set via [$shape getVia]
+            }
+            set boxes [$via getBoxes]
+          } else {
+            set boxes [list $shape]
+          }
+          foreach box $boxes {
+            set layer [$box getTechLayer]
+            set wire_top_level [expr {max($wire_top_level, [$layer getNumber])}]
+            add_shape totals $layer [expr {[$box getDX] / $units}] [expr {[$box getDY] / $units}]
+          }
+        }
+      }
+    } elseif {$source_stage >= 5 && [llength [$net getITerms]] > 0} {
+      utl::error FLW 327 "net [$net getName] of pin [$port getName] has no wiring in a routed block"
+    }
+
     set statements ""
     if {$gate_area > 0.0} {
-      append statements [format "    ANTENNAGATEAREA %.6f ;\n" $gate_area]
+      # The least that the parent may add over the block's metal, as a fraction
+      # of the gate's limit, on each layer from the pin's up
+      set fraction 1.0
+      dict for {name area} $totals {
+        set layer [$technology findLayer $name]
+        if {[$layer getNumber] < $pin_level} {
+          continue
+        }
+        set fraction [expr {min($fraction, 1.0 - $area / ([dict get $layer_limit $name] * $gate_area))}]
+      }
+      set least_fraction [expr {min($least_fraction, $fraction)}]
+      # Where the block's metal alone is at the limit, the pin states a
+      # twentieth of its gate, and the parent protects it at once
+      if {$fraction < 0.05} {
+        set fraction 0.05
+        dict incr figures floor
+      }
+      if {$fraction < 1.0} {
+        dict incr figures reduced
+      }
+      append statements [format "    ANTENNAGATEAREA %.6f ;\n" [expr {$gate_area * $fraction}]]
     }
     if {$diff_area > 0.0} {
-      append statements [format "    ANTENNADIFFAREA %.6f ;\n" $diff_area]
+      if {$wire_top_level <= $pin_level} {
+        append statements [format "    ANTENNADIFFAREA %.6f ;\n" $diff_area]
+      } else {
+        dict incr figures undriven
+      }
+    }
+    if {$statements ne ""} {
+      dict incr figures stated
     }
     dict set pin_statements [$port getName] $statements
   }
+  utl::info FLW 328 [format "antenna values: %d pins stated, %d gate areas reduced for the block's metal (least fraction left %.3f, %d at the floor), %d outputs whose driver joins above the pin's layer stated without diffusion" \
+    [dict get $figures stated] [dict get $figures reduced] $least_fraction [dict get $figures floor] [dict get $figures undriven]]
   set handle [open $views_dir/$block.lef]
   set text [read $handle]
   close $handle

@@ -4,7 +4,7 @@
 # read from the strip's own final netlist, and the SPEF is the one joined
 # across the strip pins. Each check only reads its inputs, so a missing or
 # older database is never rebuilt from here.
-.PHONY: checks check-scan check-clocks flat-timing check-ir test-checks
+.PHONY: checks check-scan check-clocks flat-timing check-ir check-antennas-flat test-checks
 
 CHECK_THREADS ?= 4
 STRIP_FINAL_DIR = build/correlator_strip
@@ -29,6 +29,16 @@ check-clocks: $(FLAT_SESSIONS_NEED)
 
 flat-timing: $(FLAT_SESSIONS_NEED)
 	python3 scripts/flat_timing.py --level $(BLOCK) --threads $(CHECK_THREADS) --out build/checks_flat_timing/$(BLOCK)
+
+# The top's antenna check with the strip's routed cells and wiring laid in at
+# each instance, so that nets across the strip pins are judged whole. The
+# SRAMs stay abstracts, as their layout comes from the kit.
+ANTENNA_LAYOUT ?= 6_final
+check-antennas-flat:
+	python3 scripts/flat_antennas.py --top build/correlator_core/$(ANTENNA_LAYOUT).def \
+	  --partition $(STRIP_FINAL_DIR)/6_final.def \
+	  --macro-lef build/correlator_core/sram/sky130_sram_1kbyte_1rw1r_32x256_8.lef \
+	  --out build/checks_antennas_flat/$(ANTENNA_LAYOUT)
 
 # The split reads both levels' sign-off runs, so it has no BLOCK
 check-ir:

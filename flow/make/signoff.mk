@@ -23,3 +23,4 @@ project-checks:
 	$(MAKE) check-scan check-clocks flat-timing BLOCK=correlator_strip
 	$(MAKE) check-scan check-clocks flat-timing check-metal-eco BLOCK=correlator_core
 	$(MAKE) check-ir
+	$(MAKE) check-antennas-flat
