@@ -58,6 +58,7 @@ test-checks:
 	bash tests/reports/run.sh
 	bash tests/overflow/run.sh
 	bash tests/spef_join/run.sh
+	bash tests/antennas/run.sh
 	BLOCK=correlator_core bash tests/metal_eco/stage_errors.sh
 	BLOCK=correlator_core bash tests/metal_eco/run.sh
 	@echo "CHECK FAULTS DETECTED"

@@ -19,6 +19,7 @@ test-units:
 	bash tests/ring/run.sh
 	bash tests/four_state/run.sh
 	bash tests/spef_join/run.sh
+	bash tests/antennas/run.sh
 
 # STRIP THROUGH PLACEMENT
 # The flow stops on an unconstrained endpoint, a constraint that matches
