@@ -61,7 +61,12 @@ proc route_again {label nets} {
   foreach net $nets {
     foreach iterm [$net getITerms] {
       if {[$iterm isInputSignal]} {
-        lappend taken [list $iterm $net]
+        # A spare cell's tie net and the spare cell are dont_touch, which
+        # forbids the disconnection; both are held again once it is undone
+        set held [list [$net isDoNotTouch] [[$iterm getInst] isDoNotTouch]]
+        $net setDoNotTouch 0
+        [$iterm getInst] setDoNotTouch 0
+        lappend taken [list $iterm $net $held]
         $iterm disconnect
         break
       }
@@ -70,8 +75,10 @@ proc route_again {label nets} {
   global_route -end_incremental -allow_congestion
   global_route -start_incremental
   foreach entry $taken {
-    lassign $entry iterm net
+    lassign $entry iterm net held
     $iterm connect $net
+    $net setDoNotTouch [lindex $held 0]
+    [$iterm getInst] setDoNotTouch [lindex $held 1]
   }
   return [routed_overflow $label {
     global_route -end_incremental -allow_congestion -verbose
