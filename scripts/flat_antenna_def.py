@@ -21,6 +21,7 @@ parser.add_argument("--partition", required=True, help="routed DEF of the partit
 parser.add_argument("--master", required=True, help="the partition's cell name in the top")
 parser.add_argument("--out", required=True, help="flat DEF to write")
 parser.add_argument("--joined", required=True, help="list of the joined nets to write")
+parser.add_argument("--tech-lef", required=True, help="technology LEF, for the layers' default widths")
 options = parser.parse_args()
 
 SECTIONS = ("VIAS", "NONDEFAULTRULES", "COMPONENTS", "PINS", "BLOCKAGES", "SPECIALNETS", "NETS")
@@ -135,7 +136,7 @@ def split_net(name, text):
     return connections, wiring, properties
 
 
-def move_wiring(statement, dx, dy, via_names, prefix_rule):
+def move_wiring(statement, dx, dy, via_names):
     """Shift every point of a routing statement; rename the partition's vias."""
     moved = [statement[0]]
     index = 1
@@ -158,10 +159,6 @@ def move_wiring(statement, dx, dy, via_names, prefix_rule):
             continue
         if word in via_names:
             moved.append(via_names[word])
-        elif word in ("TAPERRULE",) and prefix_rule:
-            moved += [word, prefix_rule + statement[index + 1]]
-            index += 2
-            continue
         else:
             moved.append(word)
         index += 1
@@ -220,11 +217,10 @@ for name, (connections, _, _) in part_nets.items():
         if instance == "PIN":
             net_pins.setdefault(name, []).append(pin)
 
-# VIAS AND RULES
-# The partition's block vias and rules take a prefix, so no name of the top's
-# is redefined.
+# VIAS
+# The partition's block vias take a prefix, so no name of the top's is
+# redefined.
 via_names = {name: "P_" + name for name in part.get("VIAS", {})}
-rule_prefix = "P_" if part.get("NONDEFAULTRULES") else ""
 
 
 def renamed_statement(text, prefix):
@@ -236,13 +232,35 @@ def renamed_statement(text, prefix):
 vias = dict(top.get("VIAS", {}))
 for name, text in part.get("VIAS", {}).items():
     vias[via_names[name]] = renamed_statement(text, "P_")
-rules = dict(top.get("NONDEFAULTRULES", {}))
-for name, text in part.get("NONDEFAULTRULES", {}).items():
-    words = tokens(text)
-    words = [("P_" + word if previous == "VIA" and word in via_names else word)
-             for previous, word in zip([""] + words[:-1], words)]
-    words[1] = "P_" + words[1]
-    rules["P_" + name] = " ".join(words)
+
+# RULES
+# Nets are written with the default widths and no non-default rule, which
+# holds the antenna areas only where each rule keeps the default width and
+# changes spacing alone; a rule that widens a layer stops the script.
+default_width = {}
+try:
+    with open(options.tech_lef) as handle:
+        layer = None
+        for line in handle:
+            words = line.split()
+            if words[:1] == ["LAYER"] and len(words) == 2:
+                layer = words[1]
+            elif words[:1] == ["END"] and len(words) == 2 and words[1] == layer:
+                layer = None
+            elif layer and words[:1] == ["WIDTH"] and layer not in default_width:
+                default_width[layer] = float(words[1])
+except OSError as error:
+    stop(f"{options.tech_lef} not read: {error}")
+rules_checked = 0
+for path, sections, units in ((options.top, top, top_units), (options.partition, part, part_units)):
+    for name, text in sections.get("NONDEFAULTRULES", {}).items():
+        for layer, width in re.findall(r"\+ LAYER (\S+) WIDTH (\d+)", text):
+            if layer not in default_width:
+                stop(f"{path}: rule {name} names layer {layer}, which {options.tech_lef} gives no width")
+            if abs(int(width) / units - default_width[layer]) > 1e-6:
+                stop(f"{path}: rule {name} sets {layer} {int(width) / units} um wide, "
+                     f"against the default {default_width[layer]} um")
+            rules_checked += 1
 
 # COMPONENTS
 components = []
@@ -259,13 +277,11 @@ for instance, (dx, dy) in instances.items():
         components.append(" ".join(words))
 
 
-def net_text(name, connections, wiring, rule):
+def net_text(name, connections, wiring):
     parts = [f"- {name}"]
     parts += [f"( {instance} {pin} )" for instance, pin in connections]
     if wiring:
         parts.append("+ ROUTED " + " NEW ".join(" ".join(statement) for statement in wiring))
-    if rule:
-        parts.append(f"+ NONDEFAULTRULE {rule}")
     parts.append("+ USE SIGNAL ;")
     return " ".join(parts)
 
@@ -285,13 +301,6 @@ def flatten_wiring(wiring):
     return [statement for statement in statements if statement]
 
 
-def net_rule(properties):
-    for words in properties:
-        if words[0] == "NONDEFAULTRULE":
-            return words[1]
-    return None
-
-
 def is_signal(properties):
     for words in properties:
         if words[0] == "USE" and words[1] in ("POWER", "GROUND"):
@@ -303,13 +312,7 @@ def is_signal(properties):
 def inside(instance, net):
     dx, dy = instances[instance]
     connections, wiring, properties = part_nets[net]
-    rule = net_rule(properties)
-    prefix_rule = "P_" if rule else ""
-    moved = []
-    for statement in flatten_wiring(wiring):
-        if rule and "TAPERRULE" not in statement:
-            statement = [statement[0], "TAPERRULE", rule] + statement[1:]
-        moved.append(move_wiring(statement, dx, dy, via_names, prefix_rule))
+    moved = [move_wiring(statement, dx, dy, via_names) for statement in flatten_wiring(wiring)]
     for pin in net_pins.get(net, []):
         for layer, box in pin_shapes[pin]:
             x0, y0, x1, y1 = box[0] + dx, box[1] + dy, box[2] + dx, box[3] + dy
@@ -327,12 +330,7 @@ for name, text in top["NETS"].items():
     connections, wiring, properties = split_net(name, text)
     if not is_signal(properties):
         continue
-    rule = net_rule(properties)
-    statements = []
-    for statement in flatten_wiring(wiring):
-        if rule and "TAPERRULE" not in statement:
-            statement = [statement[0], "TAPERRULE", rule] + statement[1:]
-        statements.append(statement)
+    statements = flatten_wiring(wiring)
     kept = []
     crossings = []
     for instance, pin in connections:
@@ -353,7 +351,7 @@ for name, text in top["NETS"].items():
             statements += moved
     if crossings:
         joined.append(f"{name} " + " ".join(f"{instance}/{pin}" for instance, pin in crossings))
-    nets.append(net_text(name, kept, statements, None))
+    nets.append(net_text(name, kept, statements))
 
 # The partition's other nets, and port nets that the top leaves unconnected
 for instance in instances:
@@ -362,7 +360,7 @@ for instance in instances:
             continue
         cells, moved = inside(instance, net)
         if cells:
-            nets.append(net_text(f"{instance}/{net}", cells, moved, None))
+            nets.append(net_text(f"{instance}/{net}", cells, moved))
 
 if not joined:
     stop("no top net crosses a partition pin")
@@ -373,17 +371,17 @@ with open(options.out, "w") as out:
         words = line.split()
         if words[:1] in (["VERSION"], ["DIVIDERCHAR"], ["BUSBITCHARS"], ["DESIGN"], ["UNITS"], ["DIEAREA"]):
             out.write(line + "\n")
-    for section, entries in (("VIAS", vias), ("NONDEFAULTRULES", rules)):
-        if entries:
-            out.write(f"{section} {len(entries)} ;\n")
-            for text in entries.values():
-                out.write(text + "\n")
-            out.write(f"END {section}\n")
+    if vias:
+        out.write(f"VIAS {len(vias)} ;\n")
+        for text in vias.values():
+            out.write(text + "\n")
+        out.write("END VIAS\n")
     out.write(f"COMPONENTS {len(components)} ;\n")
     for text in components:
         out.write(text + "\n")
     out.write("END COMPONENTS\n")
-    top_pins = top["PINS"]
+    top_pins = {name: text for name, text in top["PINS"].items()
+                if not re.search(r"\+ USE (POWER|GROUND)\b", text)}
     out.write(f"PINS {len(top_pins)} ;\n")
     for text in top_pins.values():
         out.write(text + "\n")
@@ -398,3 +396,4 @@ print(f"FIGURE partition_instances {len(instances)}")
 print(f"FIGURE components {len(components)}")
 print(f"FIGURE nets {len(nets)}")
 print(f"FIGURE joined_nets {len(joined)}")
+print(f"FIGURE default_width_rule_layers {rules_checked}")

@@ -25,6 +25,8 @@ parser.add_argument("--partition", required=True, help="routed DEF of the partit
 parser.add_argument("--master", default="correlator_strip")
 parser.add_argument("--macro-lef", action="append", default=[], help="abstract of a macro kept as a macro")
 parser.add_argument("--out", required=True, help="folder for the flat DEF and the reports")
+parser.add_argument("--margin", type=float, default=0.0,
+                    help="fraction below the technology's antenna limits that the check holds")
 options = parser.parse_args()
 
 os.makedirs(options.out, exist_ok=True)
@@ -45,14 +47,6 @@ def fail(text):
 
 
 here = os.path.dirname(os.path.abspath(__file__))
-written = subprocess.run([sys.executable, os.path.join(here, "flat_antenna_def.py"), "--top", options.top,
-                          "--partition", options.partition, "--master", options.master,
-                          "--out", flat_def, "--joined", joined_list],
-                         capture_output=True, text=True)
-print(written.stdout, end="")
-if written.returncode != 0:
-    fail(f"flat DEF not written: {written.stdout.strip()[-300:]} {written.stderr.strip()[-300:]}")
-
 kit = os.environ.get("PDK_ROOT")
 flow = os.environ.get("FLOW_HOME")
 if not kit or not flow:
@@ -60,6 +54,45 @@ if not kit or not flow:
 platform = os.path.join(flow, "platforms", "sky130hd", "lef")
 lefs = [os.path.join(platform, "sky130_fd_sc_hd.tlef"), os.path.join(platform, "sky130_fd_sc_hd_merged.lef")]
 lefs += options.macro_lef
+
+# MARGIN
+# With a margin, the check reads a run-time copy of the technology LEF whose
+# antenna ratio tables are scaled down by it, so it fails short of the limit.
+if not 0.0 <= options.margin < 0.5:
+    fail(f"margin {options.margin} outside 0 to 0.5")
+if options.margin > 0.0:
+    try:
+        with open(lefs[0]) as handle:
+            technology = handle.read()
+    except OSError as error:
+        fail(f"{lefs[0]} not read: {error}")
+    scale = 1.0 - options.margin
+
+    def scaled_table(match):
+        pairs = re.sub(r"\(\s*([\d.]+)\s+([\d.]+)\s*\)",
+                       lambda pair: f"( {pair.group(1)} {float(pair.group(2)) * scale:.4f} )", match.group(2))
+        return match.group(1) + pairs
+
+    technology, tables = re.subn(r"(ANTENNA\w*RATIO\s+PWL\s*)(\((?:\s*\(\s*[\d.]+\s+[\d.]+\s*\))+\s*\))",
+                                 scaled_table, technology)
+    technology, plain = re.subn(r"(ANTENNA\w*RATIO\s+)([\d.]+)(\s*;)",
+                                lambda match: f"{match.group(1)}{float(match.group(2)) * scale:.4f}{match.group(3)}",
+                                technology)
+    if tables + plain == 0:
+        fail(f"{lefs[0]} has no antenna ratio to scale")
+    lefs[0] = os.path.join(options.out, "technology_margin.lef")
+    with open(lefs[0], "w") as out:
+        out.write(f"# Run-time copy of the technology LEF with every antenna ratio scaled by {scale:.3f},\n"
+                  f"# written by scripts/flat_antennas.py\n" + technology)
+    print(f"antenna ratios scaled by {scale:.3f} in {tables} tables and {plain} single values")
+written = subprocess.run([sys.executable, os.path.join(here, "flat_antenna_def.py"), "--top", options.top,
+                          "--partition", options.partition, "--master", options.master,
+                          "--out", flat_def, "--joined", joined_list, "--tech-lef", lefs[0]],
+                         capture_output=True, text=True)
+print(written.stdout, end="")
+if written.returncode != 0:
+    fail(f"flat DEF not written: {written.stdout.strip()[-300:]} {written.stderr.strip()[-300:]}")
+
 for path in lefs + [flat_def]:
     if not os.path.isfile(path):
         fail(f"{path} not found")
@@ -75,7 +108,7 @@ with open(script, "w") as out:
     out.write("puts \"FLAT VIOLATIONS $violations\"\n")
     out.write(f"set handle [open {{{joined_list}}}]\n")
     out.write("foreach line [split [string trim [read $handle]] \\n] {\n"
-              "  set net [lindex $line 0]\n"
+              "  regexp {^(\\S+)} $line -> net\n"
               "  if {[[ord::get_db_block] findNet $net] eq \"NULL\"} {\n"
               "    puts \"FLAT MISSING $net\"\n"
               "  }\n"

@@ -32,10 +32,13 @@ flat-timing: $(FLAT_SESSIONS_NEED)
 
 # The top's antenna check with the strip's routed cells and wiring laid in at
 # each instance, so that nets across the strip pins are judged whole. The
-# SRAMs stay abstracts, as their layout comes from the kit.
+# SRAMs stay abstracts, as their layout comes from the kit. It holds 5% below
+# the technology's limits: on the build of 99f9836 a measure on the GDS read
+# the nets over the limit 1.3% to 1.8% above this check.
 ANTENNA_LAYOUT ?= 6_final
+ANTENNA_MARGIN ?= 0.05
 check-antennas-flat:
-	python3 scripts/flat_antennas.py --top build/correlator_core/$(ANTENNA_LAYOUT).def \
+	python3 scripts/flat_antennas.py --margin $(ANTENNA_MARGIN) --top build/correlator_core/$(ANTENNA_LAYOUT).def \
 	  --partition $(STRIP_FINAL_DIR)/6_final.def \
 	  --macro-lef build/correlator_core/sram/sky130_sram_1kbyte_1rw1r_32x256_8.lef \
 	  --out build/checks_antennas_flat/$(ANTENNA_LAYOUT)
