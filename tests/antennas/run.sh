@@ -2,7 +2,7 @@
 # Bad-input test of the flat antenna check (scripts/flat_antennas.py) on
 # small DEFs from tests/antennas/make_case.py: it must pass a clean case, and
 # fail on metal that is over the limit only with the partition's own metal
-# counted, on a driver that joins the net only above the top's metal, on a
+# counted, on metal within the limit but not within a margin below it, on a driver that joins the net only above the top's metal, on a
 # missing DEF and on a DEF that it can't parse.
 set -euo pipefail
 
@@ -13,12 +13,12 @@ rm -rf "$TEST_DIR"
 mkdir -p "$TEST_DIR"
 
 run_case() {
-  local name="$1" stub="$2" driver="$3"
+  local name="$1" stub="$2" driver="$3" margin="${4:-0}"
   mkdir -p "$TEST_DIR/$name"
   python3 tests/antennas/make_case.py --top-stub "$stub" --driver "$driver" \
     --top "$TEST_DIR/$name/top.def" --partition "$TEST_DIR/$name/part.def"
   python3 scripts/flat_antennas.py --top "$TEST_DIR/$name/top.def" --partition "$TEST_DIR/$name/part.def" \
-    --master part --out "$TEST_DIR/$name/out" > "$TEST_DIR/$name.log" 2>&1
+    --master part --margin "$margin" --out "$TEST_DIR/$name/out" > "$TEST_DIR/$name.log" 2>&1
 }
 
 expect_fail() {
@@ -48,6 +48,16 @@ echo "good: passed"
 # 80 um of top metal, within the limit alone (285), over it with the 37 um inside
 if run_case inside 80 low; then :; fi
 expect_fail inside "VIOLATION n_in (joined u_p/a): u_p/b_in/A met2"
+
+# 70 um of top metal: 386 on met2, within the limit and over it less 5%
+if ! run_case near 70 low; then
+  cat "$TEST_DIR/near.log"
+  echo "near: the check fails within the limit"
+  exit 1
+fi
+echo "near: passed at the limit"
+if run_case margin 70 low 0.05; then :; fi
+expect_fail margin "u_p/b_in/A met2 [0-9.]* against 380.0"
 
 # The driver joins only through met3, so the top gate's met2 has no diffusion
 if run_case driver 40 high; then :; fi
