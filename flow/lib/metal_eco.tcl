@@ -380,6 +380,47 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 global_route -verbose
 detailed_route -output_drc $reports_dir/metal_eco_drc.rpt -verbose 1 -no_pin_access
 
+# NEIGHBOURS
+# Where a changed net's route is left too close to a held wire, the held net
+# is released and routed with the changed nets, since a metal-only change may
+# move any wire. Such a net then counts as changed. Clock nets are never
+# released. Up to two more routes are run; a violation that only changed
+# nets or clock nets are in stays, and stops the stage below.
+for {set round 1} {$round <= 2 && [file size $reports_dir/metal_eco_drc.rpt] > 0} {incr round} {
+  set report_handle [open $reports_dir/metal_eco_drc.rpt]
+  set released {}
+  foreach {- name} [regexp -all -inline {net:(\S+)} [read $report_handle]] {
+    set net [$block_db findNet $name]
+    if {$net ne "NULL" && [dict exists $held $net] && [$net getSigType] ne "CLOCK" && $name ni $released} {
+      lappend released $name
+    }
+  }
+  close $report_handle
+  if {[llength $released] == 0} {
+    break
+  }
+  foreach name $released {
+    set net [$block_db findNet $name]
+    lassign [dict get $held $net] wire special_wire
+    odb::dbSWire_destroy $special_wire
+    $net clearSpecial
+    odb::dbWire_destroy $wire
+    dict unset held $net
+    lappend changed $name
+  }
+  set changed [lsort $changed]
+  foreach name $changed {
+    set net [$block_db findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  utl::info FLW 331 "route $round left violations beside held nets; released and routed again with the changed nets: $released"
+  file copy -force $reports_dir/metal_eco_drc.rpt $reports_dir/metal_eco_drc_$round.rpt
+  global_route -verbose
+  detailed_route -output_drc $reports_dir/metal_eco_drc.rpt -verbose 1 -no_pin_access
+}
+
 # RELEASE THE HELD NETS
 dict for {net wires} $held {
   lassign $wires wire special_wire
