@@ -31,9 +31,12 @@ The stage does the following, in this order:
 - removes a net that the change list leaves with no pin, and stops on one
   left with a driver and no load;
 - stops if any base cell was moved, resized, added or removed;
+- counts as changed, besides the rewired nets, the spare's nets and the tie
+  nets that lost pins, every net other than a clock net with met1 within
+  2 um of a changed net's pin, since the changed net's route to that pin may
+  need its room (``reports/metal_eco_nets.txt`` lists them all);
 - holds every other net's wiring as fixed special wiring, routes only the
-  changed nets (the rewired nets, the spare's nets and the tie nets that lost
-  pins) and puts the held wiring back unchanged;
+  changed nets and puts the held wiring back unchanged;
 - stops if a changed net is left open, if the route has a violation, or if a
   changed net breaks the antenna rule.
 

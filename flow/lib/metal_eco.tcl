@@ -331,6 +331,56 @@ if {[llength $moved]} {
 # unchanged. Its global route guides are removed, since the router stops on
 # a guide of a special net (DRT-0218).
 set changed [lsort [dict keys $changed_nets]]
+
+# NEIGHBOURS
+# A net whose met1 passes within 2 um of a pin of a changed net is routed
+# with the changed nets, since a changed net's route to that pin may need its
+# room, and a metal-only change may move any wire. Clock nets are never taken.
+# Such a net counts as changed.
+set neighbour_reach [expr {2.0 * [$block_db getDbUnitsPerMicron]}]
+set pin_boxes {}
+foreach name $changed {
+  foreach pin [[$block_db findNet $name] getITerms] {
+    set box [$pin getBBox]
+    lappend pin_boxes [list [expr {[$box xMin] - $neighbour_reach}] [expr {[$box yMin] - $neighbour_reach}] \
+      [expr {[$box xMax] + $neighbour_reach}] [expr {[$box yMax] + $neighbour_reach}]]
+  }
+}
+set neighbours {}
+set neighbour_path [odb::dbWirePath]
+set neighbour_shape [odb::dbWirePathShape]
+foreach net [$block_db getNets] {
+  if {[$net getWire] eq "NULL" || [$net isSpecial] || [$net getSigType] in {CLOCK POWER GROUND} ||
+      [dict exists $changed_nets [$net getName]]} {
+    continue
+  }
+  set near 0
+  set paths [odb::dbWirePathItr]
+  $paths begin [$net getWire]
+  while {!$near && [$paths getNextPath $neighbour_path]} {
+    while {!$near && [$paths getNextShape $neighbour_shape]} {
+      set shape [$neighbour_shape cget -shape]
+      if {[$shape isVia]} {
+        continue
+      }
+      if {[[$shape getTechLayer] getName] ne "met1"} {
+        continue
+      }
+      foreach box $pin_boxes {
+        lassign $box x0 y0 x1 y1
+        if {[$shape xMax] >= $x0 && [$shape xMin] <= $x1 && [$shape yMax] >= $y0 && [$shape yMin] <= $y1} {
+          set near 1
+          break
+        }
+      }
+    }
+  }
+  if {$near} {
+    lappend neighbours [$net getName]
+  }
+}
+utl::info FLW 331 "[llength $neighbours] nets with met1 within 2 um of a changed net's pin are routed with the changed nets: [lrange $neighbours 0 19]"
+set changed [lsort [concat $changed $neighbours]]
 foreach name $changed {
   set net [$block_db findNet $name]
   if {[$net getWire] ne "NULL"} {
@@ -379,47 +429,6 @@ utl::info FLW 319 "[dict size $held] nets held with $held_shapes shapes, [llengt
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 global_route -verbose
 detailed_route -output_drc $reports_dir/metal_eco_drc.rpt -verbose 1 -no_pin_access
-
-# NEIGHBOURS
-# Where a changed net's route is left too close to a held wire, the held net
-# is released and routed with the changed nets, since a metal-only change may
-# move any wire. Such a net then counts as changed. Clock nets are never
-# released. Up to two more routes are run; a violation that only changed
-# nets or clock nets are in stays, and stops the stage below.
-for {set round 1} {$round <= 2 && [file size $reports_dir/metal_eco_drc.rpt] > 0} {incr round} {
-  set report_handle [open $reports_dir/metal_eco_drc.rpt]
-  set released {}
-  foreach {- name} [regexp -all -inline {net:(\S+)} [read $report_handle]] {
-    set net [$block_db findNet $name]
-    if {$net ne "NULL" && [dict exists $held $net] && [$net getSigType] ne "CLOCK" && $name ni $released} {
-      lappend released $name
-    }
-  }
-  close $report_handle
-  if {[llength $released] == 0} {
-    break
-  }
-  foreach name $released {
-    set net [$block_db findNet $name]
-    lassign [dict get $held $net] wire special_wire
-    odb::dbSWire_destroy $special_wire
-    $net clearSpecial
-    odb::dbWire_destroy $wire
-    dict unset held $net
-    lappend changed $name
-  }
-  set changed [lsort $changed]
-  foreach name $changed {
-    set net [$block_db findNet $name]
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  utl::info FLW 331 "route $round left violations beside held nets; released and routed again with the changed nets: $released"
-  file copy -force $reports_dir/metal_eco_drc.rpt $reports_dir/metal_eco_drc_$round.rpt
-  global_route -verbose
-  detailed_route -output_drc $reports_dir/metal_eco_drc.rpt -verbose 1 -no_pin_access
-}
 
 # RELEASE THE HELD NETS
 dict for {net wires} $held {
