@@ -31,12 +31,10 @@ The stage does the following, in this order:
 - removes a net that the change list leaves with no pin, and stops on one
   left with a driver and no load;
 - stops if any base cell was moved, resized, added or removed;
-- counts as changed, besides the rewired nets, the spare's nets and the tie
-  nets that lost pins, every net other than a clock net with met1 within
-  2 um of a changed net's pin, since the changed net's route to that pin may
-  need its room (``reports/metal_eco_nets.txt`` lists them all);
 - holds every other net's wiring as fixed special wiring, routes only the
-  changed nets and puts the held wiring back unchanged;
+  changed nets (the rewired nets, the spare's nets, the tie nets that lost
+  pins and the nets that the list names to route again) and puts the held
+  wiring back unchanged;
 - stops if a changed net is left open, if the route has a violation, or if a
   changed net breaks the antenna rule.
 
@@ -67,6 +65,10 @@ One statement a line, and ``#`` starts a comment.
      - the pin of a base cell leaves its net
    * - ``connect INSTANCE/PIN NET``
      - the pin of a base cell or a new cell joins a net
+   * - ``route NET``
+     - a routed net of the base, other than a clock net, routed again with
+       the changed nets, where their route needs its room; it counts as
+       changed
 
 The functions on offer are those of the spare groups: ``inv_2``, ``nand2_2``,
 ``nor2_2``, ``a21oi_2``, ``o21ai_2``, ``mux2_2``, ``buf_2``, ``buf_4``,

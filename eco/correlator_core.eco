@@ -51,3 +51,11 @@ disconnect u_strip3/core_rst_n
 connect reset_driver3/A u_strip3_reset_eco_delay_0_out
 connect reset_driver3/X u_strip3_reset_eco_driver_out
 connect u_strip3/core_rst_n u_strip3_reset_eco_driver_out
+
+# ROOM BESIDE THE SPARES
+# Routed with every other net held, the tie nets of the spares that
+# reset_driver1 and reset_driver3 take (spare_g020_lo and spare_g023_lo) end
+# too close to net2839 and net6160 on met1 beside the spares' pins. Those two
+# nets are routed again with the changed nets.
+route net2839
+route net6160

@@ -22,10 +22,14 @@ foreach instance [$block_db getInsts] {
 #   net NAME                    a new net
 #   disconnect INSTANCE/PIN     the pin leaves its net
 #   connect INSTANCE/PIN NET    the pin joins a net
+#   route NET                   a base net, other than a clock net, routed
+#                               again with the changed nets, where their
+#                               route needs its room
 # An INSTANCE is a cell of the base or the HANDLE of a cell statement.
 set handles [dict create]
 set anchors [dict create]
 set new_nets {}
+set rerouted_nets {}
 set edits {}
 set handle_file [open $change_list]
 set line_number 0
@@ -37,7 +41,7 @@ while {[gets $handle_file line] >= 0} {
   }
   set words [regexp -all -inline {\S+} $line]
   set statement [lindex $words 0]
-  set word_counts {cell 3 net 2 disconnect 2 connect 3}
+  set word_counts {cell 3 net 2 disconnect 2 connect 3 route 2}
   set near_form [expr {$statement eq "cell" && [llength $words] == 5 && [lindex $words 3] eq "near"}]
   if {!$near_form && (![dict exists $word_counts $statement] || [llength $words] != [dict get $word_counts $statement])} {
     utl::error FLW 300 "$change_list:$line_number: unparsed line \"$line\""
@@ -59,6 +63,9 @@ while {[gets $handle_file line] >= 0} {
     }
     net {
       lappend new_nets [lindex $words 1]
+    }
+    route {
+      lappend rerouted_nets [list $line_number [lindex $words 1]]
     }
     default {
       lappend edits [list $line_number {*}$words]
@@ -95,6 +102,16 @@ proc base_pin {instance_name pin_name line_number} {
 foreach name $new_nets {
   if {[$block_db findNet $name] ne "NULL"} {
     utl::error FLW 306 "net $name of the change list exists in the base"
+  }
+}
+foreach entry $rerouted_nets {
+  lassign $entry line_number name
+  set net [$block_db findNet $name]
+  if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+    utl::error FLW 332 "$change_list:$line_number: no routed net $name in the base"
+  }
+  if {[$net getSigType] in {CLOCK POWER GROUND}} {
+    utl::error FLW 333 "$change_list:$line_number: $name is a [string tolower [$net getSigType]] net, which the stage does not route"
   }
 }
 foreach edit $edits {
@@ -330,57 +347,11 @@ if {[llength $moved]} {
 # obstructions, and its own wire is detached and attached again afterwards,
 # unchanged. Its global route guides are removed, since the router stops on
 # a guide of a special net (DRT-0218).
+foreach entry $rerouted_nets {
+  dict set changed_nets [lindex $entry 1] 1
+}
 set changed [lsort [dict keys $changed_nets]]
 
-# NEIGHBOURS
-# A net whose met1 passes within 2 um of a pin of a changed net is routed
-# with the changed nets, since a changed net's route to that pin may need its
-# room, and a metal-only change may move any wire. Clock nets are never taken.
-# Such a net counts as changed.
-set neighbour_reach [expr {2.0 * [$block_db getDbUnitsPerMicron]}]
-set pin_boxes {}
-foreach name $changed {
-  foreach pin [[$block_db findNet $name] getITerms] {
-    set box [$pin getBBox]
-    lappend pin_boxes [list [expr {[$box xMin] - $neighbour_reach}] [expr {[$box yMin] - $neighbour_reach}] \
-      [expr {[$box xMax] + $neighbour_reach}] [expr {[$box yMax] + $neighbour_reach}]]
-  }
-}
-set neighbours {}
-set neighbour_path [odb::dbWirePath]
-set neighbour_shape [odb::dbWirePathShape]
-foreach net [$block_db getNets] {
-  if {[$net getWire] eq "NULL" || [$net isSpecial] || [$net getSigType] in {CLOCK POWER GROUND} ||
-      [dict exists $changed_nets [$net getName]]} {
-    continue
-  }
-  set near 0
-  set paths [odb::dbWirePathItr]
-  $paths begin [$net getWire]
-  while {!$near && [$paths getNextPath $neighbour_path]} {
-    while {!$near && [$paths getNextShape $neighbour_shape]} {
-      set shape [$neighbour_shape cget -shape]
-      if {[$shape isVia]} {
-        continue
-      }
-      if {[[$shape getTechLayer] getName] ne "met1"} {
-        continue
-      }
-      foreach box $pin_boxes {
-        lassign $box x0 y0 x1 y1
-        if {[$shape xMax] >= $x0 && [$shape xMin] <= $x1 && [$shape yMax] >= $y0 && [$shape yMin] <= $y1} {
-          set near 1
-          break
-        }
-      }
-    }
-  }
-  if {$near} {
-    lappend neighbours [$net getName]
-  }
-}
-utl::info FLW 331 "[llength $neighbours] nets with met1 within 2 um of a changed net's pin are routed with the changed nets: [lrange $neighbours 0 19]"
-set changed [lsort [concat $changed $neighbours]]
 foreach name $changed {
   set net [$block_db findNet $name]
   if {[$net getWire] ne "NULL"} {

@@ -38,5 +38,7 @@ expect_error missing_net "no net u_strip1_reset_eco_delay_9_out"
 expect_error missing_pin "has no pin core_reset_n"
 expect_error no_spare "no free spare of sky130_fd_sc_hd__xor2_1"
 expect_error driver_alone "net u_strip1_reset_eco_delay_2_out keeps its driver and no load"
+expect_error route_missing "no routed net net_not_in_base in the base"
+expect_error route_clock "clock_north_hub_out is a clock net"
 
 echo "METAL ECO STAGE ERRORS DETECTED"
