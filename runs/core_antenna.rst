@@ -44,12 +44,15 @@ driver.
 What the flow does now
 ----------------------
 
-- The strip's abstract states, on each input pin, the gate area of the cells
-  behind it, and on each output pin the diffusion area of its driver, both
-  read from the cell library's LEF (``flow/lib/views.tcl``). The write stops
-  on an input that drives gates with no stated area, or an output with no
-  driver's diffusion; it stopped once on ``test_mode``, which the strip leaves
-  unread, before unread inputs were let through.
+- The strip's abstract states antenna values on its pins
+  (``flow/lib/views.tcl``). From 4dab771 to 99f9836 they were the gate area
+  of the cells behind each input and the diffusion area of each output's
+  driver, both read from the cell library's LEF, and the write stopped on an
+  input that drives gates with no stated area, or an output with no
+  driver's diffusion (it stopped once on ``test_mode``, which the strip
+  leaves unread, before unread inputs were let through). From c83606e they
+  also count the strip's own metal and where its drivers join each net
+  (``antenna_flat.rst``).
 - The run-time copy of the SRAM abstract states a diffusion area of
   0.2905 um2 on each output, the smallest that any output pin of the kit's
   standard cells states. This is a lower bound taken from the cells: the
