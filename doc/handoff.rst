@@ -131,10 +131,42 @@ Abstracts. ``write_abstract_lef`` takes the routed database. Every routing layer
 that the level uses is blocked over the whole outline: met1 to met4 in the strip,
 and met1 to met5 in the core, whose supply straps run on met5. Signal pins lie on
 met2 and met3 at the edges, and the supply pins ``VPWR`` and ``VGND`` on met4 in the
-strip and met5 in the core. Each input pin carries the gate area that it drives
-inside the level, and each output pin the diffusion area of its driver, read from
-the cell library's LEF. All 222 signal pins of the core have a value. In the strip
-397 of 398 do, since ``test_mode`` drives nothing there.
+strip and met5 in the core.
+
+Antenna values. The parent's antenna check and repair read no metal inside a
+level, so ``views.tcl`` states on each signal pin the values that make them
+judge the parent's metal as the layout will be built, from the level's routed
+database and the cell library's LEF:
+
+- An input pin's ``ANTENNAGATEAREA`` is the gate area of the cells that it
+  drives inside the level, diodes left out, less the share of the limit that
+  the level's own metal on the pin's net already takes. On each metal layer
+  from the pin's up, the parent's metal joins the same gates as the level's,
+  so the stated area is the gate area times the least fraction of the limit
+  that the level leaves on any such layer (cut layers by their own limit).
+  Shapes are summed one by one, so overlaps count twice and the stated area
+  errs small. Where the level's metal alone takes 95% of the limit or more,
+  the pin states a twentieth of its gate area, and the parent protects it.
+- An output pin's ``ANTENNADIFFAREA`` is its driver's diffusion area, stated
+  only where the level wires the net on the pin's layer and below. A driver
+  that joins the pin only through a higher metal protects no metal that is
+  made before that one, and the parent's check would count it on every
+  layer, so such a pin states none and the parent judges the net as
+  undriven.
+
+In the views of release 1.5 (``views/``), 388 of the strip's 398 signal
+pins state a value: 160 inputs state a reduced gate area, 10 of them at the
+floor (nets that the strip protects with a diode of its own), 9 outputs
+state no diffusion, and ``test_mode`` drives nothing in the strip. Of the
+core's 222 signal pins, every input states a gate area, 117 of them reduced
+and 6 at the floor, and 35 outputs state no diffusion, since the top joins
+their drivers to the pin only through a metal above the pin's; a chip's
+antenna check then judges those nets as undriven.
+
+``make check-antennas-flat`` judges the top's antennas with the strip's
+routed cells and wiring laid in at each instance (``scripts/flat_antennas.py``),
+so that the nets across the strip pins are judged whole, layer by layer.
+The SRAMs stay abstracts there; their inside metal is not counted.
 
 Liberty. ``write_timing_model`` takes the extracted final database at one corner
 (the kit's max, nominal and min RC rules at ss, tt and ff), in the functional mode

@@ -2,6 +2,101 @@
 Release notes
 =============
 
+Release 1.5
+===========
+
+Release 1.5 mends antenna faults across the strip edge. The RTL (frozen at
+4307312), the bench, the limits, the constraints, the top's floorplan and
+the strip's layout are release 1.4's; the strip's abstract changes, and the
+top was built again on it. Its figures come from "the development build of
+43e462e" (``runs/release_build_15.rst``). Release 1.5 is 406a1b5, which
+holds that build's views and sign-off record. RELEASE15_CLEAN
+
+- Antenna values of the strip's abstract. The top's antenna check and
+  repair, in the flow and in the sign-off, read each strip as its abstract,
+  which holds no metal inside the strip. On release 1.4's layout that hid
+  nets over the kit's limit: ``down_data[75]``, ``[139]`` and ``[203]`` at
+  458 on met2 (each into a strip's ``down_in_data[11]``, whose 41 um of
+  met2 inside the strip meets a hold buffer's gate) and three ``dump_data``
+  nets on met3 (up to 449), from strip outputs whose driver joins the pin
+  only through met4. The abstract now states an input's gate area less the
+  share of the limit that the strip's own metal on the pin's net takes, and
+  an output's diffusion only where its driver joins at the pin's layer or
+  below (``doc/handoff.rst``, Views). The top's repair then protects those
+  nets: 1,569 diodes and 289 jumpers over the global route stage's rounds,
+  against 1,438 and 287.
+- Flat antenna check. ``make check-antennas-flat`` lays the strips' routed
+  cells and wiring into the top's routed DEF and runs OpenROAD's antenna
+  check on the whole, 5% below the kit's limits; it is in ``make signoff``'s
+  project checks. Release 1.4's layout fails it on 6 nets, release 1.5's
+  passes with none (``runs/antenna_flat.rst``).
+- Metal-only ECO. The change list gains ``route NET``, a base net routed
+  again with the changed nets, and names ``net2839`` and ``net6160``,
+  which the spare tie nets' route needs room from on the new base. The
+  global route stage's overflow passes can take a spare's dont_touch tie
+  net.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.4
+     - Release 1.5
+   * - Strip sign-off; setup at ss; hold at ff
+     - SIGNOFF PASS; +0.446; +0.070 ns
+     - SIGNOFF PASS, the same layout; +0.446; +0.070 ns
+   * - Top sign-off, ECO design
+     - SIGNOFF PASS, 32 checks (``--record``)
+     - SIGNOFF PASS, 32 checks (``--record``)
+   * - Top setup at ss; hold at ff; hold at ss
+     - +0.756; +0.200; +0.455 ns
+     - +0.793; +0.200; +0.358 ns
+   * - Flat antenna check, 5% below the limits
+     - 6 nets over
+     - 0 nets over
+   * - SRAM capture flop hold against the output hold arc, ss; ff
+     - +0.455; +0.719 ns
+     - +0.358; +0.709 ns
+   * - Flat setup at ss; hold at ff
+     - +0.695; +0.070 ns
+     - +0.700; +0.070 ns
+   * - Clock insertion and skew across both levels, ss; ff
+     - 4.579, 0.644 ns; 1.705, 0.230 ns
+     - 4.578, 0.663 ns; 1.706, 0.237 ns
+   * - ``vis_*`` flops at ss (limit 4.2 ns)
+     - 3.935 to 3.952 ns
+     - 3.915 to 3.932 ns
+   * - Clock pin slew at tt; port skew
+     - 108.8 ps; 0.290 ns
+     - 109.4 ps; 0.309 ns
+   * - Top placed cells; utilization; wire
+     - 14,478; 15.5%; 1.383 m
+     - 14,980; 15.6%; 1.386 m
+   * - Overflow after the repair route, after the antenna rounds, at the start of detailed routing
+     - 0, 1, 1
+     - 0, 8, 6
+   * - Clock trunk and branch nets on met1; met2; runs over 14 um
+     - 1,153 um; 1,953 um; 31
+     - 998 um; 1,790 um; 24
+   * - Worst SRAM read path at ss (estimate), ``dout0``; ``dout1``
+     - +4.216 ns, station 4; +2.721 ns, station 7
+     - +4.230 ns, station 4; +2.860 ns, station 7
+   * - Smallest strip port-budget margins
+     - ``core_rst_n`` setup +0.537 ns, hold +0.634 ns; ``up_out_`` hold +0.140 ns
+     - ``core_rst_n`` setup +0.452 ns, hold +0.658 ns; ``up_out_`` hold +0.141 ns
+   * - Static IR, VPWR and VGND across both levels
+     - 0.064% and 0.063%
+     - 0.064% and 0.063%
+   * - Top power
+     - 212.2 mW
+     - 212.3 mW
+
+Open in 1.5, each in ``signoff/pending``: the overflow row, which now
+starts detailed routing with 6 where 1.4 had 1, review rows C20 and C23
+(``core_global_route_overflow``, ``core_sram_read_paths``,
+``core_clock_layers``), and the rows of earlier releases. The flat antenna
+check counts no metal inside the SRAMs.
+
 Release 1.4
 ===========
 

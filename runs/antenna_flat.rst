@@ -108,3 +108,19 @@ The top's flow, its sign-off and the flat check all read that abstract.
 With it the top's global route stage found 680 violations before its rounds
 (659 on 99f9836's abstract) and put in 1,569 diodes and 289 jumpers over its
 rounds (1,438 and 287).
+
+The development build of 43e462e
+--------------------------------
+
+The top built on that abstract (``release_build_15.rst``) passes the flat
+check, 5% below the limits: 0 nets over, with 435,588 instances, 94,040
+nets and the same 1,226 nets joined across strip pins
+(``reports_43e462e/antennas_flat_summary.txt``). On its route stage's
+database, before the ECO rounds, the check passed too. The failing summary
+of 99f9836 is ``reports_99f9836/antennas_flat_summary.txt``.
+
+Not judged here: metal inside the SRAMs, whose inputs state 0.06 um2 of
+gate and whose outputs 0.2905 um2 of diffusion on every layer, neither
+measured from the macro's layout; and the difference between this check,
+which reads routed DEF at the LEF's widths, and a measure on the GDS, which
+read 1.3% to 1.8% higher on the failing nets of 99f9836.

@@ -685,3 +685,39 @@ top. A dash means the stage did not produce that figure.
      - 0 routing violations, drc and lvs clean
      - 197,393 (standard cells)
      - ``release_build_14.rst``, e9e6008
+   * - Both levels, clean build of 99f9836 (release 1.4's flow), ``make signoff THREADS=6``
+     - SIGNOFF PASS, strip 30 checks and top 33; the flat antenna check (run afterwards, 5% margin) fails on 6 nets across strip pins, up to 458.4 on met2
+     - +0.756
+     - 0.00
+     - +0.200 (ff), +0.455 (ss)
+     - 0, 1, 1
+     - 0 routing violations, drc and lvs clean
+     - 197,393 (standard cells)
+     - ``antenna_flat.rst``, 99f9836
+   * - Top on the strip abstract with the new antenna values, to global route (c83606e)
+     - stopped in the global route stage's overflow pass with ODB-0372 on the spare tie net ``spare_g002_lo``
+     - -
+     - -
+     - -
+     - 0, 8, -
+     - -
+     - -
+     - ``release_build_15.rst``, c83606e
+   * - Top, metal-only ECO of release 1.4's list on the new base (7f4d352, 95c2c01, 5e04e96)
+     - stopped in the ECO stage: 2 met1 spacing violations beside spares (FLW-0322); releasing the held nets stopped with DRT-0053; 92 neighbour nets left 1 new violation
+     - -
+     - -
+     - -
+     - 0, 8, 6
+     - -
+     - -
+     - ``release_build_15.rst``
+   * - Top, development build of 43e462e (``route net2839``, ``route net6160``): release 1.5
+     - SIGNOFF PASS, strip 29 and top 32 checks (``--record``); project checks, flat antenna check (0 nets), port budgets and SRAM read-path report pass
+     - +0.793
+     - 0.00
+     - +0.200 (ff), +0.358 (ss)
+     - 0, 8, 6
+     - 0 routing violations, drc and lvs clean
+     - 198,625 (standard cells)
+     - ``release_build_15.rst``, 43e462e
