@@ -55,6 +55,18 @@ abstract:
      - met2
      - x 1,105.15 to 1,145.63
 
+Antennas
+--------
+
+The chip's antenna check reads no metal inside the core, so the abstract's
+pins state values that count it (``doc/handoff.rst``, Views): each input a
+gate area less the share of the limit that the core's own metal on its net
+takes, and each output its driver's diffusion only where the driver joins
+the pin at the pin's layer or below. In release 1.5, 35 outputs state no
+diffusion, and the chip's check judges their nets as undriven, which may
+ask for diodes that the layout does not need. No antenna check of a chip
+with the core's layout laid in was run here.
+
 Clocks
 ======
 

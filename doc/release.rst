@@ -10,7 +10,18 @@ Release 1.5 mends antenna faults across the strip edge. The RTL (frozen at
 the strip's layout are release 1.4's; the strip's abstract changes, and the
 top was built again on it. Its figures come from "the development build of
 43e462e" (``runs/release_build_15.rst``). Release 1.5 is 406a1b5, which
-holds that build's views and sign-off record. RELEASE15_CLEAN
+holds that build's views and sign-off record. A clean clone of 43e462e, with the
+lock beside it and an empty HOME, built both levels to GDS and their
+hand-off views at ``THREADS=6`` in 1 h 12 min, with the layout targets that
+``make signoff`` runs; its final DEF, netlists and SPEF (the SPEF's date line
+aside) equal the development build's byte for byte. The same checkout,
+moved to 406a1b5, whose changes are views, records and documents, then ran
+``make signoff THREADS=6`` without ``--record``: make rebuilt nothing, and it
+exited 0 in 47 min 22 s with SIGNOFF PASS at both levels (strip 30 checks,
+top 33, ``lock``, ``rebuilt``, ``record``, ``frozen`` and ``levels`` included) and
+the project's checks passing, the flat antenna check among them. ``signoff
+run --release`` passed at both levels (strip 30 checks, top 33). The commits
+after 406a1b5 change documents.
 
 - Antenna values of the strip's abstract. The top's antenna check and
   repair, in the flow and in the sign-off, read each strip as its abstract,

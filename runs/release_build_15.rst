@@ -126,3 +126,50 @@ The hold at ss is set by the SRAM output hold arc at station 7's ``dout1``,
 whose capture flops' clock comes 0.581 ns after the macro's at ss; at the
 other stations the skew is 0.397 to 0.481 ns (``dout1``). The figures of ``check-ir``, ``flat-timing`` and ``check-metal-eco``
 are in the table below the clean build.
+
+Project checks of the development build
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make project-checks`` on the development build:
+
+- ``check-scan``: PASS at both levels (strip 5 chains of 919 flops, top 20
+  chains of 1,068 to 1,069 flops, each flushed).
+- ``check-clocks``: PASS, figures in the table above.
+- ``flat-timing``: PASS, setup +0.700 ns at ss (``vis_ready`` to
+  ``vis_baseline[2]_reg``), hold +0.070 ns at ff (inside ``u_strip2``) and
+  +0.358 ns at ss (station 7's ``dout1[16]``), in ``func``, ``shift`` and
+  ``mbist``.
+- ``check-metal-eco``: PASS; DEF comparison with 0 cells added, removed or
+  moved, 17 nets rerouted and 15 reconnected, all in the stage's list;
+  base-layer check over 37,497,625 shapes.
+- ``check-ir``: PASS, 0.0643% (VPWR) and 0.0634% (VGND) across both levels.
+- ``check-antennas-flat``: PASS, 0 nets over.
+
+The clean build of 406a1b5
+--------------------------
+
+A clean clone of 43e462e ran the layout targets of ``make signoff`` at
+``THREADS=6`` with the lock beside it and an empty HOME (``make final
+final-views route-image`` and ``make handoff-strip`` for the strip, ``make
+final`` with the base's GDS, the clock report and the route picture for
+the top, ``make handoff-core``), in 1 h 12 min. Its top ``1_synth.v``,
+``5_1_grt.guide``, ``6_base.def``, ``6_final.def`` and ``6_final.v``, the
+strip's final DEF and netlist, both abstracts and the core's slow Liberty
+view are byte-identical to the development build's, and so are the three
+SPEF files apart from their date lines.
+
+The checkout then moved to 406a1b5, whose changes against 43e462e are the
+committed views, the sign-off record, run records and the spare table, and
+ran ``make signoff THREADS=6`` without ``--record``. Make rebuilt nothing.
+It exited 0 in 47 min 22 s:
+
+- strip: SIGNOFF PASS, 30 checks (``lock``, ``rebuilt`` and ``record``
+  included);
+- top: SIGNOFF PASS, 33 checks (``lock``, ``rebuilt``, ``record``,
+  ``frozen`` and ``levels`` included);
+- project checks: ``check-scan``, ``check-clocks``, ``flat-timing``,
+  ``check-metal-eco`` (base-layer check and DEF comparison), ``check-ir``
+  and ``check-antennas-flat`` (0 nets over) pass.
+
+``signoff run --release`` on the same build, each level with its own
+``--out``: SIGNOFF PASS, strip 30 checks and top 33.

@@ -39,7 +39,18 @@ checks, `--record`) and the top's ECO design SIGNOFF PASS (32 checks,
 `lock`, `rebuilt`, `frozen` and `levels` included, `--record`), and the
 project's checks across both levels, the flat antenna check, the port
 budgets and the SRAM read-path report pass. Release 1.5 is 406a1b5, the
-commit that holds that build's views and sign-off record. RELEASE_CLEAN_BUILD
+commit that holds that build's views and sign-off record. A clean clone of 43e462e, with the
+lock beside it and an empty HOME, built both levels to GDS and their
+hand-off views at `THREADS=6` in 1 h 12 min, with the layout targets that
+`make signoff` runs; its final DEF, netlists and SPEF (the SPEF's date line
+aside) equal the development build's byte for byte. The same checkout,
+moved to 406a1b5, whose changes are views, records and documents, then ran
+`make signoff THREADS=6` without `--record`: make rebuilt nothing, and it
+exited 0 in 47 min 22 s with SIGNOFF PASS at both levels (strip 30 checks,
+top 33, `lock`, `rebuilt`, `record`, `frozen` and `levels` included) and
+the project's checks passing, the flat antenna check among them. `signoff
+run --release` passed at both levels (strip 30 checks, top 33). The commits
+after 406a1b5 change documents.
 
 The release notes of every release are in doc/release.rst. Release 1.4
 (e9e6008) stays buildable from its commit; its layout fails the flat
@@ -65,8 +76,8 @@ its typical-only model, so both are estimates.
 | Last visibility after last sample, `vis_ready` high | at most 180 cycles | 157 cycles | `signoff` bench, `test=workload,seed=1` |
 | MBIST run time | at most 4,000 cycles | 2,566 cycles | `signoff` bench, `test=mbist,seed=5` |
 | Cells at first synthesis | about 85,500 | 86,101 at `ACC_WIDTH` 28 | runs/cells.rst, 931de6c |
-| Strip sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, setup +0.446 ns at ss (stream input), hold +0.070 ns at ff, 23.2 mW; STRIP_CLEAN | strip sign-off |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 32 checks, `lock`, `rebuilt`, `frozen` (base layers, clock tree, pins, pin order, outline against the base) and `levels` included; TOP_CLEAN | top sign-off |
+| Strip sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, setup +0.446 ns at ss (stream input), hold +0.070 ns at ff, 23.2 mW; in the clean build of 406a1b5 30 checks with `record`, and `--release` 30 | strip sign-off |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 32 checks, `lock`, `rebuilt`, `frozen` (base layers, clock tree, pins, pin order, outline against the base) and `levels` included; in the clean build of 406a1b5 33 checks with `record`, and `--release` 33 | top sign-off |
 | Top die area | at most 4,950,000 um2 (goal) | 2,655.12 x 1,863.20 um, 4,947,020 um2 | top sign-off, `goals` |
 | Top standard-cell utilization | (figure) | 15.6% of the row area with taps | `scripts/core_utilization.py` on 6_final |
 | Spare cells | (plan) | strip 336 in 24 groups, none in use; top 510 in 34 groups, 4 in use | `make spare-table` |
@@ -231,8 +242,9 @@ levels, the strip's flow through placement with `signoff run --early`, the
 floorplan check, the endpoint check's bad inputs and the global route
 stage's overflow count on a table and on output without one, then the top's flow
 through placement with the same checks, and the floorplan check's bad-input
-cases. CI's clean-clone `.ci/run` of fe3304a, with an empty HOME, passed in
-29 min 43 s (ALL TESTS PASSED).
+cases. `make test THREADS=4` in a clean clone of 406a1b5, with an empty
+HOME, passed in 13 min 49 s (ALL TESTS PASSED); CI's `.ci/run` of 99f9836
+passed in 827 s.
 
 The flow is a Tcl library in `flow/lib` with setup, floorplan, clock and ECO
 files for each block in `flow/correlator_strip` and `flow/correlator_core`,
